@@ -1,0 +1,124 @@
+=================
+ACU Design Review
+=================
+
+The design was reviewed before any design work by reviewers who had no part in it and were given only the
+requirements and the design. Each fault below was shown with a concrete failing case, and the design in *ACU
+Specification* includes its fix. R1 to R9 came from the first review, and R10 to R12 from a second review of the
+corrected command channel and resets. R13 is the counterexample that the command handshake model found (see *ACU
+Specification*, section Protocol models). A run named test=NAME is a run of the self-checking testbench selected by
+that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
+cases of R1 to R8. Every run is also repeated from random register and memory contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - An and beat has lanes 0 to 3 active on word 0 and lanes 4 to 7 inactive with address 0 and operand 0. The
+       inactive lanes sorted right behind and joined the segment, since it started only where the address changed,
+       so word 0 was written with 0.
+     - serious
+     - A segment starts where the whole key {inactive, address} changes. A word's operand is the inclusive scan at
+       its segment's last active lane, and inactive lanes form no row group.
+     - test=review (inactive lanes on the active lanes' word, zero and nonzero operands, every operation),
+       test=random
+   * - R2
+     - An add beat hits words 0, 16 and 32, three rows of bank 0, so k = 3. The old value of the first row had left
+       B2 and B3 before the collector, aligned with the last issue, read it.
+     - serious
+     - Each row operation carries the mask of sorted lanes that it serves. R1 loads each lane with its own enable
+       when its operation leaves B2, and R2 waits for the delay-line entry aligned with the last issue.
+     - test=review (k = 2 to 8, k = 8 followed back to back by k = 1 beats), test=hot_rows
+   * - R3
+     - A beat with k = 8 and a beat with k = 1 one cycle later. The second waited seven hold cycles and returned
+       after 21 cycles, so a latency figure over every k = 1 beat broke the bound of 18 on ordinary traffic.
+     - serious
+     - A beat is uncontended when no hold occurs from its acceptance to its return. The delay of k - 1 cycles from
+       each beat ahead is specified, and the bound stays 18.
+     - every run (uncontended_latency_cycles), test=review (held beats' delay against the specified latency)
+   * - R4
+     - With NUM_BANKS = 4, lane 0 adds 1 at address 1027 and lane 1 adds 2 at address 3, the same word. Sorted on
+       the full address, lane 1 went first, or an update was lost when the row match compared a[10:1].
+     - serious
+     - Every lane address, and WINDOW_ADDR, is reduced modulo the capacity before the sort key, row and bank are
+       formed.
+     - test=review, test=random, test=hot_rows and test=ahb at NUM_BANKS = 4 to 7 (aliased lanes in reversed lane
+       order, window accesses through aliases)
+   * - R5
+     - The receiver shares rst_core_n and returns three credits in the three cycles after release, while the counter
+       is still held by its synchronizer. All were lost and req_ready never rose. After rst_core_n alone, the slots
+       of dropped beats never came back.
+     - serious
+     - The receiver is reset with rst_core_n and returns a credit for each slot. ret_credit passes four flops without
+       reset, one more than the synchronizer. The receiver gives at least 24 credits.
+     - test=credits (a credit only in the first cycle after a core reset, a core reset in mid-traffic, one beat a
+       cycle at 24 credits), test=review, test=resets with reset=core and reset=both
+   * - R6
+     - The master writes CTRL at the first hclk edge after hresetn rises. The fabric logic, still held by a
+       synchronizer, answered OKAY, so the write was accepted and lost.
+     - serious
+     - hresetn is released on an hclk edge, so the fabric logic uses it directly as a synchronous reset. The core
+       takes a synchronized copy.
+     - test=review (CTRL), test=resets with reset=fabric and reset=both (a transfer at the first edge after
+       release, for every register class)
+   * - R7
+     - A WINDOW_DATA write has written its row when hresetn or rst_core_n cuts the handshake. Neither the promised
+       lack of effect nor the promised ERROR could hold.
+     - serious
+     - A command cut by either reset takes full effect or none, never a partial row, and ERROR does not mean no
+       effect. After hresetn the mode registers are reloaded.
+     - test=resets with reset=core, fabric and both (a window write cut at every core cycle of its handshake, at
+       the minimum reset length, either outcome accepted with the word and response checked), test=review, command
+       handshake model
+   * - R8
+     - Operations on rows 0 and 8 are issued to one bank on consecutive cycles. With no register between B0 and B2,
+       the first operation's ALU cycle saw the second's row and operands and wrote old(row 0) + 7 to row 8.
+     - serious
+     - A B1 register holds the operation, row, operands, enables and lane masks beside the SRAM's address register,
+       about 624 flops, 16 in each bit band.
+     - test=review (back-to-back issues to one bank on different rows and on one row 1, 2 and 3 cycles apart),
+       test=hot_rows, bank pipeline model
+   * - R9
+     - The stage budget of about 800 ps left out the scan flop, whose clock-to-QN and setup at SS take about 100 ps
+       in LVT and 135 ps in RVT.
+     - minor
+     - The budget is 730 to 770 ps of logic and wire a stage.
+     - placement timing run at the slow corner with scan flops in
+   * - R10
+     - hresetn cleared a command's address and data while the core still saw the request, so the core could serve
+       the command with a cleared payload.
+     - serious
+     - The payload registers have no reset and load only when a command starts. The response data registers have no
+       reset and load only just before the acknowledge.
+     - test=resets with reset=fabric and reset=both (hresetn in every core cycle of a window write), command
+       handshake model
+   * - R11
+     - An hresetn of 64 ns is shorter than the longest drain, about 66 ns with eight front stages each holding a beat
+       with k = 8. A command still draining after the reset could acknowledge the first new command.
+     - serious
+     - The core's copy of hresetn drops an unissued command at once and clears the acknowledge. The core, disarmed
+       since it took the command, serves nothing until it has seen the request low. The minimum reset stays 32 hclk
+       cycles.
+     - test=resets with reset=fabric and reset=both (every front stage holding a k = 8 beat and a window write
+       pending when hresetn falls, then a WINDOW_DATA write as the first transfer after release)
+   * - R12
+     - After a core reset nothing held CTRL and OPMAP stable while the core copied them across the clock boundary,
+       so an OPMAP write at the same time could reach the core half old and half new.
+     - serious
+     - The copy is a MODE command on the handshake, sent by the fabric after hresetn and whenever it sees the core
+       leave reset. The core keeps admission closed until it has applied it.
+     - test=resets with reset=core and reset=both (an OPMAP write racing the core's release), command handshake
+       model
+   * - R13
+     - After hresetn the fabric's reload raised cmd_req, and the core's synchronized copy of it rose before the core's
+       copy of hresetn ended. The core, which armed only outside that reset, never saw cmd_req low, so it never
+       served the reload and every transfer that needed the core waited for ever.
+     - serious
+     - The core arms in any cycle in which its synchronized cmd_req is low, during the copy of hresetn as well.
+     - command handshake model, test=resets with reset=fabric and reset=both (a reload after every hresetn)

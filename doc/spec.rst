@@ -1,0 +1,619 @@
+=================
+ACU Specification
+=================
+
+The ACU is the shader cluster's same-address combining atomic unit. Each clock cycle it takes one request beat of
+eight lanes, combines the lanes that hit the same 32-bit word, performs one read-modify-write per 64-bit row in
+eight SRAM banks, and returns every lane's fetched value in lane order over a credited link. Together the banks hold
+2,048 words of counters, histogram bins and reduction targets. The ACU is one flat hard macro in ASAP7, closed at
+943 ps (1.06 GHz) at the SS corner, 0.63 V and 100 C. Mode registers, event counters and a window for initializing
+words are reached over AHB-Lite on a separate fabric clock.
+
+The ports, registers and link protocols are specified in *ACU Interface*. This document gives the design behind
+them, its clocking, its floorplan and the derivation of its sizes and margins. Figures marked (est.) rest on an
+estimate, such as the cell area before synthesis or the SRAM's typical-only timing view, and are replaced where they
+stand when a run measures them.
+
+Design
+======
+
+The data flow runs in one direction through eight units. A beat is captured and admitted, its lanes are sorted by
+word address, a segmented scan reduces each group of lanes on one word, one row operation per row is dispatched to
+the banks, and the return stage applies each lane's prefix to the word's old value and restores lane order.
+
+============== ============ ==================================================================================
+Unit           Stages       Function
+============== ============ ==================================================================================
+acu_request    I            beat capture, operation lookup, address reduction, credits, admission
+acu_sorter     S1 to S3     stable sort of the lanes by the key {inactive, address}
+acu_scan       C1 to C3     segmented scan, row groups, bank plan, cycle count k
+acu_dispatch   D            beat table and per-bank issue, hold of the front stages, window injection
+acu_bank       B0 to B3     one SRAM and a two-word ALU, one instance per bank
+acu_return     R1 to R3     collector, prefix application, unsort, return link
+acu_command    (clk_core)   mode registers, event counters, core side of the command handshake
+acu_ahb        (hclk)       AHB-Lite slave, fabric registers, fabric side of the command handshake
+============== ============ ==================================================================================
+
+SRAMs, clock gates and synchronizers are reached only through wrappers (acu_sram_128x64 around
+fakeregfile_128x64, acu_clock_gate around ICGx1_ASAP7_75t_R, acu_sync and acu_reset_sync), so a change of kit or
+memory touches one file each. The package acu_pkg holds the sizes, the operation and command codes and the address
+mapping functions.
+
+The parameter NUM_BANKS sets the number of banks. It may be 4 to 8, and each bank holds 256 words (128 rows of two
+words), so the capacity is 256 times NUM_BANKS words. The synthesized value is 8. Values 4 to 7 are simulated only.
+
+Operations
+==========
+
+A lane's operation fetches the word's value and replaces it with op(value, operand). Every operation is a function
+op(earlier, later) of two 32-bit values, computed by the one combinational unit acu_alu wherever it is needed.
+
+==== ========= ==========================================================
+Code Name      op(earlier, later)
+==== ========= ==========================================================
+0    add       earlier + later, wrapping modulo 2\ :sup:`32`
+1    smin      the smaller of the two as signed 32-bit integers
+2    smax      the larger of the two as signed 32-bit integers
+3    umin      the smaller of the two as unsigned 32-bit integers
+4    umax      the larger of the two as unsigned 32-bit integers
+5    and       earlier AND later
+6    or        earlier OR later
+7    xor       earlier XOR later
+8    xchg      later
+==== ========= ==========================================================
+
+The request carries a 3-bit opcode, which selects one of the eight 4-bit fields of the OPMAP register. The reset
+value maps opcode n to operation n, so exchange is reached by reprogramming one field. OPMAP refuses codes 9 to 15,
+so they never reach the datapath (acu_alu returns ``later`` for them).
+
+Results are those of a serial execution. Beats are ordered by acceptance and the lanes of a beat by lane number.
+Each active lane returns the value that this serial order had left in its word, and the word ends as the serial
+order leaves it. Inactive lanes neither read nor write the array, and return zero.
+
+Within a beat this is computed as a segmented scan. After the sort, the active lanes on one word are adjacent and in
+lane order, and form one segment. With incl[p] = op(incl[p-1], operand[p]) inside a segment, the lane at sorted
+position p returns old if it leads its segment and op(old, incl[p-1]) otherwise, where old is the word's value before
+the beat. The word is written with op(old, incl[e]), where e is the segment's last lane. This matches the serial
+order because every operation is associative.
+
+Address mapping
+===============
+
+A lane carries an 11-bit word address a. With NUM_BANKS = 8, the word lies in row a[10:1] of the array, word a[0] of
+that row, bank a[3:1] and bank row a[10:4]. In general the address is first reduced modulo the capacity, and then
+
+* bank = a[10:1] modulo NUM_BANKS,
+* bank row = a[10:1] divided by NUM_BANKS,
+* word = a[0].
+
+The reduction is made in stage I, before the sort key is formed, and in acu_command for WINDOW_ADDR. Aliases of one
+word therefore have equal keys and are combined in lane order like any other lanes of that word. At NUM_BANKS = 8
+the reduction is the identity and costs no logic.
+
+Pipeline
+========
+
+Stages are named by the register that ends them. A beat transferred at edge 1 (the edge that loads I) drives
+ret_valid after edge 14 and is taken by the receiver at edge 15, so the request-to-return latency is 14 clk_core
+cycles without bank contention.
+
+==== ======== ============== ============================================================ ===========================================
+Edge Stage    Unit           Work                                                         Path that sets the stage's timing
+==== ======== ============== ============================================================ ===========================================
+1    I        acu_request    capture, OPMAP lookup, address reduction, admission          port input delay, then the OPMAP select
+2    S1       acu_sorter     28 pairwise compares of the 12-bit key {inactive, address}   12-bit magnitude compare
+3    S2       acu_sorter     rank of each lane (lanes ahead of it), one-hot selects        7-input count and decode
+4    S3       acu_sorter     lane crossbar by rank, original lane number kept              select fanout into 32 bit bands, 8:1 AND-OR
+5-7  C1-C3    acu_scan       scan at distances 1, 2, 4, row groups, bank plan, k           32-bit operation, carry across all bands
+8    D        acu_dispatch   beat table (copy of C3)                                      none of note
+9    B0       acu_bank       issue register, drives the SRAM read address                 8-position AND-OR crossbar to 16 bank words
+10   B1       acu_bank       operation, row, operands, enables, lane masks, forward flags B0 to the SRAM address pins (SRAM setup)
+11   B2       acu_bank       new row and old row, drives the SRAM write                   SRAM read, forward select, 32-bit ALU
+12   B3       acu_bank       copy of B2's write, for forwarding only                      none
+12   R1       acu_return     each sorted lane loads its word of the old row               16-to-1 select of the banks' old words
+13   R2       acu_return     prefix applied                                               32-bit operation
+14   R3       acu_return     unsort crossbar to lane order, drives ret_*                  8:1 crossbar, then 470 ps to the port
+==== ======== ============== ============================================================ ===========================================
+
+The front stages I to C3 advance together, and only when the hold (see Dispatch and stalls) is low. Each front
+stage's data registers sit behind one clock gate enabled by the advance and the valid bit of the stage that feeds
+it. Valid bits are plain registers with a synchronous reset, and data registers have no reset. The back end, B0 to
+R3, never stalls.
+
+Stage I reads the opcode through OPMAP, so a beat keeps the operation that was mapped when it was accepted. S1
+compares the keys of every pair of lanes. Lane j goes ahead of lane i (i < j) only if its key is smaller, so the
+sort is stable and inactive lanes sort after every active lane. C1 to C3 form a Kogge-Stone scan. A segment starts at
+position 0 and wherever the key {inactive, address} changes, so an inactive lane never joins an active segment even
+when it carries the same address. In parallel, C1 to C3 find the row groups, the bank and bank row of each group,
+each group's slot (the number of earlier groups in the same bank) and the cycle count k. A slot s in a bank implies
+slots 0 to s - 1 in that bank, so the slots in use form a thermometer code, and k is one plus the number of nonzero
+slots in use. k is computed in C2 and registered in C2 and C3.
+
+The return stage collects each lane's old word over the k issue cycles of its beat. R1 loads sorted position p from
+the old word of bank b at the end of any cycle in which bank b's B2 is valid with p set in its lane mask, so each lane
+has its own enable. The exclusive prefix, lead flag, activity and original lane number of every position travel from D
+in a four-stage delay line that is loaded with the beat's last issue, so it reaches R2 one edge after the last of the
+beat's operations has left B2. R2 computes each lane's result, and R3 moves the results back to lane order and drives
+the return link. Sorted position 0 always leads its segment, so it carries no prefix and has no ALU in R2.
+
+Latency
+-------
+
+Let beat n be accepted at edge a(n) and need k(n) issue cycles. Beat n is loaded into D at edge
+d(n) = a(n) + 7 + h(n), where h(n) is the sum of k(j) - 1 over every beat j ahead of it that is loaded into D at or
+after edge a(n). It is returned to the receiver at edge d(n) + k(n) + 6. The latency is therefore
+
+  14 + (k(n) - 1) + h(n) cycles.
+
+Each beat ahead with k > 1 that has not reached D when a beat is accepted delays it by k - 1 cycles, and the beat's
+own k adds k - 1 more. A beat is accepted only in a cycle without hold, so no beat already in D holds after that edge.
+At most seven beats can be ahead of it in I to C3, so the longest latency is 14 + 7 + 7 x 7 = 70 cycles. Without bank
+contention, meaning that neither the beat nor any beat ahead of it in the pipeline needs more than one issue cycle,
+the latency is 14, which is 4 below the bound of 18. The testbench takes a beat as uncontended when no hold occurred
+from its acceptance to its return. A stage may be added only where placed timing shows that it is needed, and the
+uncontended latency must stay at 18 or below.
+
+Dispatch and stalls
+===================
+
+A row group is a run of sorted active lanes in one row. Since lanes are sorted by address, the active lanes of one
+row are adjacent, so a beat has at most one row group per row. A group holds at most two segments (word 0, then word
+1) and becomes one row operation with an enable for each word. Each word's operand is the inclusive scan at the last
+lane of that word's segment. Inactive lanes form no row group.
+
+D holds a beat for k cycles, where k is the largest number of row groups that map to one bank, and k = 1 for a beat
+with no active lane, which issues nothing and still returns a beat. In issue cycle t (0 to k - 1) every bank is
+issued the group whose slot equals t, with its operation, bank row, word enables, word operands and the mask of
+sorted lanes that it serves. Groups of one bank are issued in sorted address order. The order does not affect the
+results because they are different rows.
+
+The hold is high while D holds a beat and t < k - 1. While it is high, the front stages I to C3 keep their contents
+through their clock gates and req_ready is low. D computes the hold's value for the next cycle from its issue counter
+and the k of the beat that it holds or loads, and the hold itself is a register, so the front's clock gates are driven
+from a flop. The same next-cycle value feeds the req_ready register. A beat with k > 1 therefore costs k - 1 cycles of
+admission, which the CONFLICT_CYCLES counter records.
+
+A window operation is injected at D, only while the whole pipeline is empty, as one row operation of the bank that
+holds the word. Its operation is exchange. A window read enables no word, and a window write enables only its own
+word.
+
+Bank pipeline and forwarding
+============================
+
+Each bank is one 128 x 64 two-port SRAM and a two-word ALU. B0 holds the issued operation and drives the SRAM's read
+address and read enable, and the SRAM captures them at the edge that loads B1. The read is enabled for every valid
+operation in B0, even one whose row will be forwarded. B1 holds the operation, bank row, enables, operands and lane
+masks beside the SRAM's own address register. In the cycle after B1 is loaded, the old row is selected and each
+enabled word is computed as op(old word, operand), while a disabled word keeps its old value. B2 holds the new and the
+old row and drives the SRAM write, with a mask of all ones over each enabled word, and the SRAM writes at the edge
+after B2 is loaded. B3 holds a copy of B2's write for forwarding only.
+
+A read and a write of the same row at one edge return corrupted read data in the whole row, whatever the write mask,
+and the write lands. The SRAM model returns the stored row inverted in that case, so a missed forward shows in
+simulation. The old row is therefore taken, in priority order,
+
+1. from B2's new row, when B2 holds a valid operation on the same row, whether or not it writes (the earlier
+   operation was issued one cycle before),
+2. else from B3's new row, when B3 holds a valid write of the same row (two cycles before, whose write coincides with
+   this operation's read),
+3. else from the SRAM (three or more cycles before, whose write has landed before this operation's read).
+
+B2 and B3 carry the full new row, so an operation that enabled one word forwards the other word unchanged. Both row
+matches are compared one stage early (B0 against B1, and B0 against B2 with its write) and registered in B1. The only
+single-cycle loop is from B2 through the forward select and the ALU back to B2. There are no other bypasses and no
+stalls in the bank pipeline.
+
+Return link and credits
+=======================
+
+Each accepted beat returns exactly one beat, in order. The return link has no ready signal. A return slot is reserved
+at admission, so the back end never waits.
+
+The credit counter holds 6 bits and is zero after a core reset. It gains one for each cycle in which the delayed
+ret_credit is high and loses one for each accepted beat. A credit that would take it past 63 is dropped and sets the
+sticky CREDIT_OVERFLOW flag. ret_credit passes through four plain flops before the counter, one more than the core's
+reset synchronizer, so a credit that the receiver returns in the first cycle after rst_core_n rises reaches the
+counter after the counter has left reset.
+
+req_ready comes from a register that is high only with ENABLE set, a credit available in the next cycle, no hold in
+the next cycle and no drain. The register's output is masked by the core's synchronized reset, so no beat is taken in
+the first cycle of a reset.
+
+Credit loop
+-----------
+
+A credit spent at edge e comes back to the same counter after the loop below, counted in edges from e. The figure d
+is the receiver's own delay, from the edge at which it takes the return beat to the edge at which the ACU samples
+the credit that frees its slot. A receiver that returns the credit from a register loaded with the beat has d = 1.
+
+=================================================== ========
+Step                                                Edges
+=================================================== ========
+request to return transfer                          14
+receiver, return beat to sampled ret_credit         d
+four credit flops                                   4
+counter and req_ready register                      1
+credit loop                                         19 + d
+=================================================== ========
+
+To accept one beat every cycle the receiver must have at least 19 + d credits, one for each edge of the loop. The
+ACU requires at least 24 credits, which sustain one beat a cycle with a receiver delay of up to 5 cycles. The counter
+can hold at most 63.
+
+Command channel and clock crossing
+==================================
+
+CTRL, OPMAP and WINDOW_ADDR live in the fabric domain (hclk). Every access that needs the core is one command on a
+four-phase handshake. The fabric drives cmd_req from a register, with the command type, address and data in
+registers that have no reset and are loaded only when a command starts, so they stay stable while cmd_req is high.
+cmd_req enters clk_core through a two-flop acu_sync, and the core copies the payload into its own registers, behind a
+clock gate opened when it takes the command. The core answers with cmd_ack from a register. Its response data
+register has no reset, is loaded one core cycle before cmd_ack rises and keeps its value through a core reset, so the
+fabric never samples a word that changes under it. cmd_ack, core_in_reset, core_idle and the credit overflow flag
+enter hclk through acu_sync, and the fabric loads the response only once it sees cmd_ack.
+
+======================== ================================================================= =====
+Command                  Core action                                                       Drain
+======================== ================================================================= =====
+MODE                     loads ENABLE, COUNT_ENABLE and OPMAP                              yes
+WINDOW_READ              one row operation with no enabled word, returns the word          yes
+WINDOW_WRITE             one row operation, exchange on one word                           yes
+COUNTER_READ             returns one event counter, or 0 for an index above 4              no
+COUNTER_CLEAR            clears every event counter                                        no
+STATUS_CLEAR             clears the sticky credit overflow flag                            no
+======================== ================================================================= =====
+
+The two remaining type codes are acknowledged with no effect. The fabric never sends them.
+
+The core takes a command when it is idle and armed and sees cmd_req high. Taking a command disarms it, and it is armed
+again in any cycle in which its synchronized cmd_req is low, so a request left high from before is never served. A
+draining command raises drain, which closes admission, and waits until no beat or operation is in I to R3. Because
+req_ready is a register, one more beat can be accepted in the first cycle of the drain, so the pipeline is tested for
+emptiness from the second cycle on. A MODE command then loads the mode registers, and drain stays high through that
+edge, so admission reopens only with the new mode. A window command issues its row operation and keeps drain high
+until the bank's B2 holds the operation, where the core takes the old word. The core then loads the response, raises
+cmd_ack, waits for cmd_req to fall and drops cmd_ack. A draining command is thus ordered after every beat accepted
+before it and before every beat accepted after it.
+
+The fabric side runs from idle to request, captures the response when it sees the acknowledge, drops the request,
+waits for the acknowledge to fall and then answers OKAY. If it sees core_in_reset while it waits to send a command, it
+answers ERROR. If it sees core_in_reset during the request, it drops the request, waits for the acknowledge to be low
+and answers ERROR. When it sees the acknowledge and core_in_reset together, the acknowledge wins, because the command
+has then taken effect. After hresetn is released, and whenever the fabric sees core_in_reset fall, it sends a reload,
+which is a MODE command with its own CTRL and OPMAP. The reload goes ahead of any software command, and a reload cut
+by a core reset is sent again when core_in_reset falls. The core keeps ENABLE at 0 from either reset until it applies
+a MODE command, so admission opens only with the fabric's values.
+
+Resets
+======
+
+rst_core_n resets the core. It enters acu_reset_sync, three plain flops on clk_core, whose output is the core's
+synchronous reset, so both its assertion and its release act on clk_core edges. hresetn is released on an hclk edge
+by the system, as AHB-Lite requires, so the fabric logic uses it directly as a synchronous reset, timed as an hclk
+input. The core takes a copy through a second acu_reset_sync (fabric_rst). Every register is a plain D flip-flop,
+including those of the synchronizers, so every register is scannable.
+
+Each reset must be held low for at least 32 hclk cycles (64 ns) with both clocks running (see Minimum length). A
+reset of one domain alone does the following.
+
+=========================== ====================================================================================
+Reset                       Effect
+=========================== ====================================================================================
+rst_core_n alone            The core's reset is active from the third clk_core edge after the pin falls (the fourth
+                            if the first synchronizer flop resolves late), and registers clear at the next edge. All
+                            valid bits, the credit counter, the event counters, the credit overflow flag, the mode
+                            registers (ENABLE = 0, COUNT_ENABLE = 0, OPMAP identity) and the command state clear,
+                            cmd_ack falls and the core is disarmed. Beats in flight are dropped without a return
+                            beat, and each row operation in flight is either written whole or not at all. SRAM
+                            contents are otherwise kept, and so is the response data register. req_ready is low
+                            from the first cycle of the reset. core_in_reset, a register, follows the reset one
+                            edge later, so it falls at least one cycle after the reset ends and the core is armed
+                            before the fabric reacts. core_idle reads 0 during the reset. The core runs again from
+                            the fourth clk_core edge after the pin rises and opens admission when the reload
+                            arrives.
+hresetn alone               The fabric registers take their reset values at the first hclk edge with hresetn low
+                            (the second, when the assertion misses the first). hreadyout is high and no transfer is
+                            accepted. In the core, fabric_rst returns the mode registers to their reset values,
+                            which closes admission at once, and returns the command state to idle, which drops
+                            drain and cmd_ack. A command that has not issued its row operation is dropped. A window
+                            operation already issued finishes in the bank, with no response data and no
+                            acknowledge, and the next draining command waits for it like any other operation in
+                            the pipeline. Beats in flight finish normally. The event counters and the credit
+                            overflow flag keep their values. A transfer whose address phase is at the first hclk
+                            edge after release is served, after the reload.
+=========================== ====================================================================================
+
+The core keeps arming while fabric_rst acts. This matters because the reload after hresetn can raise cmd_req, and the
+core's synchronized copy of it, before fabric_rst has ended in the core. A core that could arm only after fabric_rst
+ended would then never see cmd_req low, and the handshake would deadlock. The command handshake model found this
+case (see Protocol models).
+
+A command cut by either reset takes full effect or none, never a partial row. Which of the two happens is free, and an
+ERROR response does not mean that the command had no effect.
+
+Minimum length
+--------------
+
+A reset must last a round trip across the clock boundary, not only until the other domain has seen it. hresetn must
+be held until the core has seen fabric_rst, the core's synchronized cmd_req is low and the fabric's synchronized
+cmd_ack is low. At power-on this also flushes the fabric's acknowledge synchronizer, whose flops have no reset.
+rst_core_n must be held until the fabric has seen core_in_reset, has dropped cmd_req, and the drop has reached the
+core. A reset released earlier can leave a request up that the core never serves, or let the fabric take a stale
+acknowledge for a new command.
+
+The counts below are worst cases. A synchronizer is counted as one edge more than its flops, for a first flop that
+resolves late, and an asynchronous assertion as one edge more than it needs, for a missed setup.
+
+============================================================= ============ ============
+Step, hresetn                                                 hclk cycles  clk_core
+                                                                           cycles
+============================================================= ============ ============
+fabric registers reset, cmd_req low                           2
+fabric_rst active in the core                                              4
+command state idle, cmd_ack low                                            1
+cmd_ack low at the fabric's synchronizer output               3
+round trip                                                    3            5
+============================================================= ============ ============
+
+In parallel, cmd_req low reaches the core's synchronizer output after 2 hclk and 3 clk_core cycles, which is shorter.
+The hresetn round trip is 3 x 2 + 5 x 0.943 = 10.7 ns, or 6 hclk cycles.
+
+============================================================= ============ ============
+Step, rst_core_n                                              hclk cycles  clk_core
+                                                                           cycles
+============================================================= ============ ============
+core reset active                                                          4
+core_in_reset high, cmd_ack low                                            1
+core_in_reset at the fabric's synchronizer output             3
+fabric drops cmd_req                                          1
+cmd_req low at the core's synchronizer output                              3
+round trip                                                    4            8
+============================================================= ============ ============
+
+The rst_core_n round trip is 4 x 2 + 8 x 0.943 = 15.5 ns, or 8 hclk cycles. It also covers cmd_ack low at the fabric
+(5 clk_core and 3 hclk cycles), the four ret_credit flops, which have no reset, and the one edge at which every valid
+bit, counter and command state clears. The minimum of 32 hclk cycles is four times the longer round trip. The drain of
+the pipeline is not part of either, because fabric_rst drops an unissued command instead of waiting for the drain,
+which can take about 70 clk_core cycles (66 ns) with eight beats of k = 8 in I to D. Both clocks must run during a
+reset, because every reset acts on clock edges.
+
+Clocks, scan and clock gating
+=============================
+
+========== ========= ========================= ============================== =========================
+Clock      Period    Uncertainty (setup/hold)  Drives                         Mode
+========== ========= ========================= ============================== =========================
+clk_core   943 ps    28 ps / 10 ps             every unit but acu_ahb         func
+hclk       2 ns      40 ps / 40 ps             acu_ahb                        func
+clk_core   10 ns     28 ps / 10 ps             scan shift                     shift
+hclk       10 ns     40 ps / 40 ps             scan shift                     shift
+========== ========= ========================= ============================== =========================
+
+clk_core and hclk are asynchronous. The only paths between them are cmd_req into its synchronizer, the command
+payload into the core's copy, cmd_ack, core_in_reset, core_idle and the credit overflow flag into their synchronizers,
+the response data into the fabric's register, and hresetn into the core's reset synchronizer. Each is bounded by
+set_max_delay -ignore_clock_latency with set_false_path -hold, and none is a full false path. The bound is one core
+period (943 ps) for every crossing but hresetn, so a payload settles well before the two synchronizer edges of the
+request or acknowledge that guards it. hresetn gets one hclk period to the core's synchronizer. rst_core_n is
+asynchronous at the pin and reaches only its own synchronizer. It keeps a core input's 380 ps budget and is bounded
+by one core period in the same way. Hold is not checked on these paths, because the clocks are unrelated and the
+receiving side samples only after the synchronizer edges. scan_en is held at 0 in func mode.
+
+After the floorplan every flop is swapped for a scan flop. After the first global placement the flops are stitched by
+location into 16 chains on clk_core and one on hclk, so no chain crosses a clock. ASAP7's scan flop has only a QN
+output, so each chain inverts at every flop. Shift runs at 100 MHz on both clocks.
+
+Clock gates are instantiated through acu_clock_gate with scan_en as test enable, so every gated clock runs during
+shift. There is one gate for each front stage, for each bank's B0 to B3 data, for each R1 position, for the delay
+line, for R2 and R3, and for the event counters, whose gate is enabled by COUNT_ENABLE with an event, or by a clear.
+Resets act synchronously, so the reset synchronizers shift like any other flop and no reset control is needed during
+scan.
+
+Floorplan
+=========
+
+The data flow is bit-sliced. Data moves between lanes, never between bits, so each operand bit gets one horizontal
+band that runs west to east through the ports, I, the sorter, the scan, dispatch and the bank stages to the SRAMs,
+and back west through the return stages. Bits 0 to 15 lie south and bits 16 to 31 north of a central control band
+that holds addresses, valid bits, compares, ranks, the bank plan, credits and counters. Compare results, segment
+flags, carries and forward selects run north and south from it, so no steering net is longer than half the height.
+
+Outline
+-------
+
+The standard cells at synthesis are about 6,500 um\ :sup:`2` (est., from about 52,000 cells). Each SRAM is 8.36 x 33.6
+um = 280.9 um\ :sup:`2`, so the eight take 2,247 um\ :sup:`2` and the design about 8,747 um\ :sup:`2` (est.). At 56%
+utilization the core needs 8,747 / 0.56 = 15,620 um\ :sup:`2` (est.). A core 1.5 times as tall as wide then has a
+width of sqrt(15,620 / 1.5) = 102.0 um and a height of 153.1 um. Snapped to the ASAP7 site (0.054 um) and row (0.270
+um), the core is 1,890 sites by 567 rows.
+
+================= ======================== ==================================================
+Item              Value                    Derivation
+================= ======================== ==================================================
+core              102.06 x 153.09 um       1,890 x 0.054 and 567 x 0.270, ratio exactly 1.5
+core area         15,624 um\ :sup:`2`      utilization 8,747 / 15,624 = 56.0% (est.)
+core offset       1.08 um east-west, 1.62  kept in the ratio 1 to 1.5 so that the die keeps it
+                  um north-south
+die (outline)     104.22 x 156.33 um       ratio 1.5
+================= ======================== ==================================================
+
+The swap to scan flops adds 0.073 um\ :sup:`2` per flop (SDFHx1 against DFFHQNx1). With about 9,400 flops (est.) the
+cells grow by about 690 um\ :sup:`2`, and utilization after the swap is about 60% (est.). The outline is fixed and
+does not grow.
+
+SRAM placement
+--------------
+
+The eight SRAMs stand in two columns of four at the east edge, in orientation R0, so their pins face west. A column
+is 4 x 33.6 = 134.4 um tall, and its lowest SRAM sits 35 rows (9.45 um) above the core's south edge, which leaves 9.24
+um of full-width rows above it. The outer column touches the core's east edge (x = 93.7 um in the core), and the inner
+column stands 4 um west of it (x = 81.3 um), so the block is 2 x 8.36 + 4 = 20.72 um wide. The 4 um channel carries
+no cells. It lets the outer column's pins reach the logic, on M5 and M6 over the inner column, whose obstructions
+cover M1 to M4 only. Standard cells are kept 2 um away from the block on its west, north and south sides.
+
+Banks 0 to 3 are placed in the inner column and banks 4 to 7 in the outer column, from south to north. The outer
+banks' read data travels 12.4 um farther, which the SRAM read budget covers.
+
+Bit bands
+---------
+
+Per operand bit, the sliced stages hold 196 flops, which the slice script fixes in place: 8 in I, 24 in S1 to S3, 24
+in C1 to C3, 8 in D, 80 in B0 to B3 (10 per bank), 28 in the delay line (positions 1 to 7) and 24 in R1 to R3. With
+the crossbars and ALUs of one bit (about 80 um\ :sup:`2`, est.) and 196 flops at 0.29 um\ :sup:`2`, one bit takes about
+137 um\ :sup:`2` (est.), so the 32 bits take about 4,380 um\ :sup:`2` or 67% of the cells (est.).
+
+The slice script gives the bit bands the share of the rows that the sliced flops have among all flops, within 60% to
+90%, and the control band the rest. With 6,272 sliced flops out of about 9,400 (est.), the bits get
+floor(0.667 x 567 / 32) = 11 rows each.
+
+=============== ========================= ========================== ===========================
+Band            Rows (est.)               Height (est.)              Position, core y (est.)
+=============== ========================= ========================== ===========================
+bit b, 0 to 15  11 each (rows 11b to       2.97 um                    2.97b to 2.97b + 2.97 um
+                11b + 10)
+control         215 (rows 176 to 390)     58.05 um                   47.52 to 105.57 um
+bit b, 16 to 31 11 each (rows 391 +        2.97 um                    105.57 + 2.97(b - 16) um
+                11(b - 16) onwards)
+=============== ========================= ========================== ===========================
+
+Beside the SRAM block a band row is 102.06 - 20.72 - 2 = 79.34 um long. The 196 fixed scan flops of one bit are
+265 um long (1.35 um each), 30% of a band's 873 um of row, and with the bit's other cells the band is about 58% full
+before the swap to scan flops and 64% after it (est.). The control band holds the remaining 2,120 um\ :sup:`2` (est.)
+in 4,610 um\ :sup:`2` of rows, about 46% (est.). The operand bit is the last index of every sliced register. Synthesis
+names a packed two-dimensional register with one flattened index (r1_old[69] is position 2, bit 5), so the slice
+script finds the flops by name and takes the bit as the index modulo 32. The placed database must show every such
+flop inside its own band.
+
+Pins
+----
+
+================ ============================================================================================
+Edge             Pins, in order
+================ ============================================================================================
+west, bit bands  In the band of bit b, south to north: req_lane_data and ret_lane_data of lane 0, then lane 1,
+                 and so on to lane 7 (16 pins at 0.192 um, on M4).
+west, control    South to north: req_valid, req_ready, req_opcode, req_tag, req_lane_valid, req_lane_addr of
+                 lanes 0 to 3, clk_core, rst_core_n, req_lane_addr of lanes 4 to 7, ret_valid, ret_tag,
+                 ret_lane_valid, ret_credit (125 pins at 0.384 um, on M4).
+north            West to east, within the 80 um west of the SRAM block: scan_en, scan_in, scan_out, hclk,
+                 hresetn, hsel, htrans, hwrite, hsize, hready, haddr, hwdata, hrdata, hreadyout, hresp (123
+                 pins, on M5). The fabric logic sits under them.
+east, south      none
+================ ============================================================================================
+
+Power grid and IR drop
+----------------------
+
+Power uses M1 and M2 rails along the rows, M9 vertical straps and M8 horizontal straps, with stacked vias from M9 to
+the rails and to the SRAMs' M4 supply stripes. Signals route on M1 to M7 only. The M9 straps are the block's supply
+pins, and the supply enters over them.
+
+The drop is budgeted at 3% of the 0.7 V nominal supply, 21 mV, on VDD and on VSS separately. The SRAMs draw 2.5 mW
+each at full read and write rate, 3.6 mA at 0.7 V. The logic is taken as 15 mW (est.), 21 mA over the 12,480
+um\ :sup:`2` outside the SRAM block, or 3.4 uA/um\ :sup:`2` with a factor of 2 for the densest bands (est.).
+
+=================================================== ===================================================== =========
+Path                                                Derivation                                            Drop
+=================================================== ===================================================== =========
+M1 and M2 rail between M9 straps 10.8 um apart      1.85 uA/um on a 28 ohm/um rail pair, i r P x P / 8    0.8 mV
+via stack M9 to M2 at each strap (81 ohm)           20 uA per stack                                       1.6 mV
+via stacks M9 to M4 over an SRAM (46 ohm each)      3.6 mA over 90 stacks (two straps a net, 45 stripes)  1.9 mV
+=================================================== ===================================================== =========
+
+The worst drop is thus about 2.4 mV on either rail (est.), about 11% of the budget. M9 straps of each net are 10.8 um
+apart (40 rows), with two straps of each net over each SRAM column, and the M8 straps use the same pitch. Each strap
+takes about one vertical track on M3, M5 and M7 for its via column, about 1% of the tracks.
+
+Budgets
+=======
+
+Stage budget
+------------
+
+====================================================== ========= =========
+Item                                                   LVT flops RVT flops
+====================================================== ========= =========
+clock period                                           943 ps    943 ps
+setup uncertainty                                      -28       -28
+5% derate, taken as 5% of the period                   -47       -47
+left for flops, logic and wire                         868       868
+scan flop clock-to-QN and setup at SS (SDFHx1)         -100      -135
+logic and wire in one stage                            768 ps    733 ps
+====================================================== ========= =========
+
+The flop figures are representative of 73 to 90 ps clock-to-QN with 23 to 26 ps setup in LVT, and 97 to 118 ps with
+32 to 36 ps in RVT. Every stage's logic and wire must fit in about 730 to 770 ps, depending on the flops' threshold
+voltage. With the slowest flops of each range the figures fall to 752 and 714 ps, so a stage near the limit uses LVT
+flops.
+
+The SRAM read path is the tightest. The SRAM's clock to read data is 218 ps in its typical-only view, taken as 240 ps
+with a 10% derate (est.). That leaves 868 - 240 - 36 = 592 ps for up to about 150 um of wire, the forward select and
+the ALU in the cycle after B1 is loaded. The SRAM's 50 ps address and write setup (55 ps derated) is easily met from
+B0 and B2.
+
+Other budgets
+-------------
+
+================= ================================================================================================
+Budget            Figure
+================= ================================================================================================
+ports             req\_ inputs 380 ps, ret_credit 470 ps, core outputs 470 ps, AHB-Lite 1.0 ns both ways, driver
+                  BUFx2_ASAP7_75t_R, load 5 fF. Inside the macro this leaves 943 - 380 - 28 = 535 ps for a request
+                  input, 445 ps for ret_credit and for a core output, and 960 ps for an AHB-Lite path.
+latency           14 cycles, 18 at most without bank contention
+throughput        one beat a cycle, up to eight row updates a cycle when rows spread over the banks
+credits           at least 24, at most 63
+cells             about 52,000 placed (est.), at most 104,000
+threshold voltage SLVT at most 28% of cells, LVT unrestricted
+power and IR      2.5 mW per SRAM, static drop within 3% on each rail
+================= ================================================================================================
+
+Protocol models
+===============
+
+Two Murphi models check the bank pipeline, which reads a row and writes it back three cycles later, and the command
+handshake between the two clock domains. make model runs both with rumur on four threads and fails on a
+counterexample, a crash or a run longer than five minutes.
+
+================== ================================================================== ============ ========
+Model              Size                                                               States       Run time
+================== ================================================================== ============ ========
+bank pipeline      One bank, cycle by cycle: B0 to B3 with both forward flags, the    1,117,200    38 s
+                   SRAM's read and write edges and its corrupted read. Two rows of
+                   two words, values 0 and 1, add modulo 2 and exchange, any enable
+                   pattern, an operation or none issued in every cycle.
+command handshake  Fabric states idle, request, wait for acknowledge low and error,   524,896      6 s
+                   with a pending reload. Core states idle, drain, issue and
+                   acknowledge, with the armed flag. Payload and response registers
+                   without reset. Each synchronizer is a delay of any length from any
+                   power-on value. Either reset at any point, released after its
+                   round trip. One software transfer at a time (MODE, WINDOW_READ,
+                   WINDOW_WRITE, COUNTER_READ), two addresses, three values.
+================== ================================================================== ============ ========
+
+The bank pipeline model checks that the old row of every operation equals the value that a serial execution in issue
+order gives, that no operation uses corrupted read data, that the array equals the serial execution whenever the
+pipeline is empty, and that no state deadlocks. In writing it the following had to be fixed, and the design follows
+it. The B2 forward does not require B1 to write, while the B3 forward requires B2 to write. The SRAM's read data is
+ignored when either flag is set. A same-row read and write corrupt the whole row whatever the write mask, and the write
+lands.
+
+The command handshake model checks that the payload that the core uses is the one that the fabric sent, that an
+acknowledge taken by the fabric belongs to its current command, that the core's mode equals the fabric's after every
+MODE acknowledge and whenever the channel is quiet, that a window write answered OKAY is in memory and a window read
+returns the memory's value, that a message that a state does not expect is an error, that no state deadlocks, and
+that the channel always returns to quiet. It found one counterexample. With the core arming only outside fabric_rst,
+the reload after hresetn reached the core before fabric_rst ended there, the core never saw cmd_req low, and the
+channel deadlocked. The core now arms during fabric_rst as well (see Resets), and the testbench's resets runs with
+hresetn release the reload into that window.
+
+Both models were also run on variants with one fault each, and every variant failed: no B3 forward, B3 ahead of B2,
+the B2 forward flag compared against B2 instead of B1, a B2 forward of the enabled words only, payload reset by
+hresetn, a stale acknowledge taken, no reload after a core reset, a core that ignores hresetn or keeps its command
+through it, and each reset released before its round trip.
+
+The bank pipeline model leaves out the lane masks, the window flag, the collector, R1 to R3, the delay line, the
+dispatch, reset and more rows. Three values per word did not finish in ten minutes. The command handshake model leaves
+out the request beats (a drain waits only for a window operation in flight), AHB-Lite transfers that do not need the
+core, bus timing, COUNTER_CLEAR and STATUS_CLEAR, and rows (each row operation writes one word atomically). The
+testbench covers these parts.
