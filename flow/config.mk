@@ -1,0 +1,41 @@
+export DESIGN_NAME = acu
+export DESIGN_NICKNAME = acu
+export PLATFORM = asap7
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# timing corners, setup at SS and hold at FF; the memory has only its typical view, which serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Scan enable stays free in the flow so that shift paths get hold repair too. The hold margin is in ps.
+export SCAN_EN_FREE = 1
+export HOLD_SLACK_MARGIN = 20
+
+# floorplan
+-include flow/outline.mk
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+
+# memories and pins
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/slice.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
