@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# every step runs even after a failure; the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "build/ci/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# function: lock, design, bench and mutants
+step function make signoff-function
+step bench-banks make bench-banks
+
+# synthesis, placement and the placed design's checks
+step synth make synth
+step place make place-check
+step equivalence make eqcheck-placed
+step early-signoff make signoff-early
+step floorplan make check-floorplan
+step floorplan-cases make check-floorplan-cases
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
