@@ -24,8 +24,8 @@ signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early -j 4
 
 # the placed netlist of the CI flow against the RTL
-eqcheck-placed:
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_RESULTS)/3_place.v EQCHECK_SCAN=1 EQCHECK_DIR=build/eqcheck/placed
+equivalence-placed:
+	$(MAKE) equivalence EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v EQUIV_SCAN=1 EQUIV_DIR=build/equivalence/placed
 
 # floorplan and scan targets on the placed design, and the check's own bad inputs
 FLOORPLAN_CHECK = openroad -exit scripts/check_floorplan.tcl
@@ -43,3 +43,7 @@ check-floorplan-cases:
 	! DEF=build/cases/out_of_band.def CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) \
 	  $(FLOORPLAN_CHECK) > build/cases/out_of_band.log 2>&1
 	grep '^FAIL' build/cases/out_of_band.log
+
+# layout from the placed design to the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC),
+# with the clock report of the final layout and its picture
+layout: handoff clock-report route-image

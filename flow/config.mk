@@ -16,7 +16,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Scan enable stays free in the flow so that shift paths get hold repair too. The hold margin is in ps.
 export SCAN_EN_FREE = 1
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # floorplan
 -include flow/outline.mk
@@ -36,6 +36,25 @@ export PDN_TCL = flow/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/slice.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.68
+# At 0.68 the bank and return columns came out too packed for the router to finish.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 20 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/clock_repair.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
+# detailed route and fill
+export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
+export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

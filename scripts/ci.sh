@@ -30,7 +30,7 @@ step bench-banks make bench-banks
 # synthesis, placement and the placed design's checks
 step synth make synth
 step place make place-check
-step equivalence make eqcheck-placed
+step equivalence make equivalence-placed
 step early-signoff make signoff-early
 step floorplan make check-floorplan
 step floorplan-cases make check-floorplan-cases

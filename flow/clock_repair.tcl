@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# leaf buffers of the core clock's free tree, those that drive register clock pins
+set leaves {}
+set nets [list [[$block findBTerm clk_core] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } elseif {[$iterm getMTerm] eq [$master findMTerm CLK] && [string match SDF* [$master getName]]} {
+      if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        lappend leaves $driver
+      }
+    }
+  }
+}
+set leaves [lsort -unique $leaves]
+
+# Each memory's clock pins get a buffer of their own beside them, fed from the tree four levels above the
+# nearest leaf buffer, so that its load stays off the registers' leaves. The memories then run up to about
+# 50 ps ahead of the registers. That is given to the read path, the longest in the bank, and it spares the
+# 50 ps of hold that the memory's inputs need.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set memories {}
+set west_edge [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [list [$inst getName] $inst]
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+set levels 4
+set index 0
+foreach memory [lsort -dictionary -index 0 $memories] {
+  set inst [lindex $memory 1]
+  set pin [[$inst findITerm rclk] getBBox]
+  set x [expr {$west_edge - $gap - [$buffer_master getWidth]}]
+  set y [$pin yMin]
+  set best ""
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  set feed [[[lindex $best 1] findITerm A] getNet]
+  for {set level 1} {$level < $levels} {incr level} {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
+  set net [odb::dbNet_create $block memory_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach name {rclk wclk} {
+    [$inst findITerm $name] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "memory clocks: $index memories hung on the register tree"
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again now that it is built.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,98 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] padding.tcl]
+
+# The nets in the violations that the route left lose their wires and are routed again. Extraction refuses
+# a layout with a short.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt
+drt::check_drc -output_file $drc_report
+set report [open $drc_report]
+set shorted [dict create]
+foreach line [split [read $report] \n] {
+  if {[regexp {srcs: (.*)} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+        dict set shorted $name 1
+      }
+    }
+  }
+}
+close $report
+foreach name [dict keys $shorted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[dict size $shorted] > 0} {
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+# extracted parasitics, read by each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# cells as they stand, to find the nets that the round touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# one round of repair on the routed design; the standing cells are locked while new and resized ones settle
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+
+# the wires of every net at a new, moved or resized cell are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement
+
+# The bands' east ends hold the bank pipelines and the return collector, and M6 also carries the outer memory
+# column's pins there. The router fills the upper layers well, so they keep less reserve than the platform's
+# quarter.
+set_global_routing_layer_adjustment M2-M3 0.1
+set_global_routing_layer_adjustment M4-M7 0.05
