@@ -3,6 +3,7 @@ LAYOUT_NETLIST ?= build/synth/acu.v
 LAYOUT_SDC ?= build/synth/acu.sdc
 LAYOUT_WORK ?= build/flow
 LAYOUT_OUTLINE ?= flow/outline.mk
+LAYOUT_CORES ?= 4
 LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/asap7/acu/base
 LAYPNR = $(shell command -v laypnr)
 
@@ -16,7 +17,10 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/conf
   FLOW_SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1="\2"/p' $(LAYOUT_OUTLINE)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
-  NUM_CORES=4
+  NUM_CORES=$(LAYOUT_CORES)
+
+# Later stages go on from the saved databases. The netlist copy counts as old, so that placement is not redone.
+LAYOUT_STAGE = $(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: outline place place-check place-image
 outline:
@@ -39,4 +43,82 @@ place-check: place
 
 place-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_RESULTS)/3_place.odb.def IMAGE=$(LAYOUT_RESULTS)/3_place.png \
+	  openroad -exit flow/image.tcl
+
+.PHONY: cts grt route eco finish views handoff clock-report clock-report-cts clock-report-cases route-image
+cts:
+	$(LAYOUT_STAGE) cts
+
+grt:
+	$(LAYOUT_STAGE) grt
+
+route:
+	$(LAYOUT_STAGE) route
+
+# The ECO stage takes the routed database into a variant of its own, from which the final views come. The
+# flow's run target keeps no exit status, so each step is judged by the database that it leaves.
+LAYOUT_ECO = $(abspath $(LAYOUT_WORK))/results/asap7/acu/eco
+LAYOUT_ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
+
+eco: route
+	mkdir -p $(LAYOUT_ECO)
+	rm -f $(LAYOUT_ECO)/5_route.odb
+	cp $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ECO)/5_3_fillcell.odb
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_ECO)/5_route.sdc
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(LAYOUT_ECO)/5_route.odb
+
+finish: eco
+	rm -f $(LAYOUT_ECO)/6_final.def $(LAYOUT_ECO)/6_final.gds
+	$(LAYOUT_ECO_FLOW) do-finish
+	$(LAYOUT_ECO_FLOW) do-gds
+	test -s $(LAYOUT_ECO)/6_final.def -a -s $(LAYOUT_ECO)/6_final.gds
+
+# Liberty views one corner a session, from the constraints without the outside driver
+views:
+	grep -v '^set_driving_cell' $(LAYOUT_ECO)/6_final.sdc > $(LAYOUT_ECO)/6_views.sdc
+	rm -f $(LAYOUT_ECO)/acu_slow.lib $(LAYOUT_ECO)/acu_fast.lib $(LAYOUT_ECO)/acu.lef
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
+	test -s $(LAYOUT_ECO)/acu_slow.lib -a -s $(LAYOUT_ECO)/acu_fast.lib -a -s $(LAYOUT_ECO)/acu.lef
+
+LAYOUT_HANDOFF = $(LAYOUT_WORK)/handoff
+
+handoff: views
+	mkdir -p $(LAYOUT_HANDOFF)
+	cp $(LAYOUT_ECO)/6_final.gds $(LAYOUT_HANDOFF)/acu.gds
+	cp $(LAYOUT_ECO)/6_final.def $(LAYOUT_HANDOFF)/acu.def
+	cp $(LAYOUT_ECO)/6_final.v $(LAYOUT_HANDOFF)/acu.v
+	cp $(LAYOUT_ECO)/6_final.spef $(LAYOUT_HANDOFF)/acu.spef
+	cp $(LAYOUT_ECO)/6_final.sdc $(LAYOUT_HANDOFF)/acu.sdc
+	cp $(LAYOUT_ECO)/acu.lef $(LAYOUT_HANDOFF)/acu.lef
+	cp $(LAYOUT_ECO)/acu_slow.lib $(LAYOUT_HANDOFF)/acu_ss.lib
+	cp $(LAYOUT_ECO)/acu_fast.lib $(LAYOUT_HANDOFF)/acu_ff.lib
+
+# insertion delay and skew at each corner, on the tree's estimate and on the final extraction
+CLOCK_REPORT = $(LAYPNR) -exit scripts/clock_report.tcl
+
+clock-report-cts:
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(LAYOUT_RESULTS)/4_cts.odb SDC=$(LAYOUT_SDC) \
+	    $(CLOCK_REPORT) > $(LAYOUT_RESULTS)/4_clock_$$corner.log 2>&1 || exit 1; \
+	  grep -v '^read ' $(LAYOUT_RESULTS)/4_clock_$$corner.log | grep -v 'generated-by' | grep -E '^(clk|hclk|clock|FAIL)'; \
+	done
+
+clock-report:
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(LAYOUT_ECO)/6_final.odb SPEF=$(LAYOUT_ECO)/6_final.spef SDC=$(LAYOUT_SDC) \
+	    $(CLOCK_REPORT) > $(LAYOUT_ECO)/6_clock_$$corner.log 2>&1 || { grep '^FAIL' $(LAYOUT_ECO)/6_clock_$$corner.log; exit 1; }; \
+	  grep -E '^(clk|hclk|clock)' $(LAYOUT_ECO)/6_clock_$$corner.log; \
+	done
+
+# the report's own bad input: a bar that no tree meets
+clock-report-cases:
+	mkdir -p build/cases
+	! CORNER=slow ODB=$(LAYOUT_RESULTS)/4_cts.odb SDC=$(LAYOUT_SDC) \
+	  $(LAYPNR) -exit tests/cases/clock_bar_tight.tcl > build/cases/clock_bar_tight.log 2>&1
+	grep -m 3 '^FAIL' build/cases/clock_bar_tight.log
+
+route-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_ECO)/6_final.def IMAGE=$(LAYOUT_WORK)/layout.png IMAGE_HEIGHT=600 \
 	  openroad -exit flow/image.tcl

@@ -19,7 +19,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
   $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -35,36 +35,36 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) constraints/acu_func.
 
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level down. Only exit 0 is a proof.
-EQCHECK_DIR ?= build/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
-EQCHECK_SCAN ?= 0
-EQCHECK_WORK = $(realpath $(dir $(EQCHECK_DIR)))/$(notdir $(EQCHECK_DIR))
+EQUIV_DIR ?= build/equivalence
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_SCAN ?= 0
+EQUIV_WORK = $(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))
 
 comma := ,
-EQCHECK_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(SYNTH_LIBS))))
+EQUIV_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(SYNTH_LIBS))))
 
 # Where scan exists, its outputs come off the reference and off a copy of the netlist.
-eqcheck: $(EQCHECK_NETLIST)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+equivalence: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top acu $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_BANKS=$(NUM_BANKS) \
-	  $(if $(filter 1,$(EQCHECK_SCAN)),--remove-port scan_out) \
-	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES)
-	if [ "$(EQCHECK_SCAN)" = 1 ]; then \
+	  $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out) \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
+	if [ "$(EQUIV_SCAN)" = 1 ]; then \
 	  perl -0pe 's/,\s*scan_out\s*\)/)/; s/^(\s*)output\s*(\[16:0\]\s*scan_out\s*;)/$$1wire $$2/m' \
-	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/acu.v; \
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/acu.v; \
 	else \
-	  cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/acu.v; \
+	  cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/acu.v; \
 	fi
-	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/hints
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/acu.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'acu'" \
 	  "verilog_design2_top: 'acu'" \
-	  "liberty_files: [$(EQCHECK_LIBS)]" \
+	  "liberty_files: [$(EQUIV_LIBS)]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
@@ -75,5 +75,5 @@ eqcheck: $(EQCHECK_NETLIST)
 	  "threads: $(TOOL_THREADS)" \
 	  "budget_wall_s: 3600" \
 	  "report_json: 'report.json'" \
-	  "log_file: 'eqcheck.log'" > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_WORK) && eqcheck --config job.yaml
+	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_WORK) && eqcheck --config job.yaml
