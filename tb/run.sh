@@ -85,8 +85,16 @@ case "$mode" in
     for args in "${runs[@]}"; do run_bench "$build/banks8/obj/acu_tb" "$args" "$args"; done
     ;;
   banks)
+    # the four builds run side by side, three threads each
+    jobs=3
     for banks in 4 5 6 7; do
-      build_bench "$build/banks$banks" "$banks" ""
+      build_bench "$build/banks$banks" "$banks" "" &
+    done
+    for banks in 4 5 6 7; do
+      wait -n || failed=1
+    done
+    [ $failed -eq 0 ] || exit 1
+    for banks in 4 5 6 7; do
       for args in "${bank_runs[@]}"; do
         run_bench "$build/banks$banks/obj/acu_tb" "NUM_BANKS=$banks $args" "$args"
       done
