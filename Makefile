@@ -5,7 +5,7 @@ include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/acu.toml
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-early
+.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff
 
 # the test command of the README
 ci:
@@ -18,7 +18,7 @@ bench-banks:
 	tb/run.sh banks
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 10
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early -j 4
@@ -43,7 +43,51 @@ check-floorplan-cases:
 	! DEF=build/cases/out_of_band.def CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) \
 	  $(FLOORPLAN_CHECK) > build/cases/out_of_band.log 2>&1
 	grep '^FAIL' build/cases/out_of_band.log
+	DEF=$(LAYOUT_RESULTS)/3_place.odb.def BAD_DEF=build/cases/slvt_over_share.def \
+	  openroad -exit tests/cases/slvt_over_share.tcl > build/cases/slvt_over_share_make.log 2>&1
+	! DEF=build/cases/slvt_over_share.def CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) \
+	  $(FLOORPLAN_CHECK) > build/cases/slvt_over_share.log 2>&1
+	grep '^FAIL slvt_share' build/cases/slvt_over_share.log
 
 # layout from the placed design to the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC),
 # with the clock report of the final layout and its picture
 layout: handoff clock-report route-image
+
+# Sign-off rebuilds the layout from synthesis to GDS, ECO included, then runs the sign-off command, the
+# floorplan check on the final DEF, the clock report at each corner, the four-state reset check and the scan
+# shift through the final netlist. The checks all run, and the target fails if any of them failed.
+SIGNOFF_OUT = build/signoff/acu
+FINAL_DEF = $(LAYOUT_HANDOFF)/acu.def
+
+signoff:
+	rm -rf $(addprefix $(LAYOUT_WORK)/,results logs reports objects handoff)
+	$(MAKE) synth
+	$(MAKE) place-check
+	$(MAKE) finish
+	$(MAKE) handoff route-image
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	DEF=$(FINAL_DEF) CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) $(FLOORPLAN_CHECK) \
+	  > $(LAYOUT_WORK)/final_floorplan_check.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|floorplan)' $(LAYOUT_WORK)/final_floorplan_check.log; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_HANDOFF)/acu.v || status=1; \
+	exit $$status
+
+# four-state reset check and its bad input
+xcheck:
+	tools/xcheck.sh
+
+xcheck-cases:
+	! tools/xcheck.sh tests/cases/xcheck_enable_no_reset.patch
+
+# scan shift through every chain of a layout netlist, and its bad inputs
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
+
+scan-shift:
+	SCAN_SIM_DIR=build/scan_sim/check tools/scan_shift.sh $(SCAN_NETLIST)
+
+scan-shift-cases:
+	! SCAN_SIM_DIR=build/scan_sim/cut tools/scan_shift.sh $(SCAN_NETLIST) tests/cases/scan_chain_cut.sed
+	! SCAN_SIM_DIR=build/scan_sim/inverted tools/scan_shift.sh $(SCAN_NETLIST) tests/cases/scan_out_inverted.sed

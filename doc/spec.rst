@@ -444,9 +444,10 @@ does not grow.
 SRAM placement
 --------------
 
-The eight SRAMs stand in two columns of four at the east edge, in orientation R0, so their pins face west. A column
-is 4 x 33.6 = 134.4 um tall, and its lowest SRAM sits 35 rows (9.45 um) above the core's south edge, which leaves 9.24
-um of full-width rows above it. The outer column touches the core's east edge (x = 93.7 um in the core), and the inner
+The eight SRAMs stand in two columns of four at the east edge, in orientation R0, so their pins face west. The SRAMs
+of a column stand four rows (1.08 um) apart, because abutted SRAMs have their M4 obstructions and supply pins meet,
+which the router reports. A column is 4 x 33.6 + 3 x 1.08 = 137.64 um tall and is centred on the core's height to
+the nearest row. The outer column touches the core's east edge (x = 93.7 um in the core), and the inner
 column stands 4 um west of it (x = 81.3 um), so the block is 2 x 8.36 + 4 = 20.72 um wide. The 4 um channel carries
 no cells. It lets the outer column's pins reach the logic, on M5 and M6 over the inner column, whose obstructions
 cover M1 to M4 only. Standard cells are kept 2 um away from the block on its west, north and south sides.

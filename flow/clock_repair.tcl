@@ -46,7 +46,10 @@ foreach inst [$block getInsts] {
     set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
   }
 }
-set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+
+# The buffers stand 6 um west of the memories. Nearer, at the rows' east end where the rails are fed from
+# the west alone, the strongest buffers drew the deepest drop on VSS.
+set gap [expr {6 * [$block getDbUnitsPerMicron]}]
 set levels 4
 set index 0
 foreach memory [lsort -dictionary -index 0 $memories] {
@@ -84,6 +87,7 @@ foreach memory [lsort -dictionary -index 0 $memories] {
   incr index
 }
 puts "memory clocks: $index memories hung on the register tree"
+global_connect
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again now that it is built.

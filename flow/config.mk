@@ -14,9 +14,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Scan enable stays free in the flow so that shift paths get hold repair too. The hold margin is in ps.
+# Scan enable stays free in the flow so that shift paths get hold repair too. Margins are in ps.
 export SCAN_EN_FREE = 1
 export HOLD_SLACK_MARGIN = 10
+
+# The estimate on global routes read the bank loop about 20 ps better than sign-off did, so repair before
+# detailed routing aims that much further.
+export SETUP_SLACK_MARGIN = 25
 
 # floorplan
 -include flow/outline.mk
@@ -54,6 +58,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
+
+# Repair on the routed database times extracted wires, which read hold within about 2 ps of sign-off, so
+# its margins are smaller than those before the route.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -4,33 +4,43 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] padding.tcl]
 
-# The nets in the violations that the route left lose their wires and are routed again. Extraction refuses
+# The nets in the violations that a route left lose their wires and are routed again. Extraction refuses
 # a layout with a short.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt
-drt::check_drc -output_file $drc_report
-set report [open $drc_report]
-set shorted [dict create]
-foreach line [split [read $report] \n] {
-  if {[regexp {srcs: (.*)} $line -> sources]} {
+proc route_violations {report} {
+  set block [ord::get_db_block]
+  drt::check_drc -output_file $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all -line {^violation type:} $text]
+  set nets [dict create]
+  foreach {match sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
-        dict set shorted $name 1
+        dict set nets $name 1
       }
     }
   }
-}
-close $report
-foreach name [dict keys $shorted] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name [dict keys $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  if {$count > 0} {
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+    drt::check_drc -output_file $report
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  return $count
 }
-if {[dict size $shorted] > 0} {
-  global_route -start_incremental
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
+
+set left [route_violations $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt]
+puts "eco: $left violations after the route"
 
 # extracted parasitics, read by each corner
 define_process_corner -ext_model_index 0 X
@@ -49,12 +59,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# one round of repair on the routed design; the standing cells are locked while new and resized ones settle
+# one round of repair on the routed design
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Hold is repaired only where the margin is missed. Called without need, the repair pads ends that meet
+# it narrowly, a thousand buffers and their rerouting for no gain at sign-off.
+if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# the standing cells stay locked while new and resized ones settle
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
@@ -92,7 +109,23 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1
 
+set left [route_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+puts "eco: $left violations after the repair"
+
+# Extraction drops the router's patches, so the database is written first.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# timing on the final wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators

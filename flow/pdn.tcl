@@ -23,5 +23,8 @@ define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_128
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid memory -layer M8 -width 1.0 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
-add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.114 0.114}
+
+# Four rows of cuts keep each stack's M6 pad under the 0.64 um that M6 allows across its direction. A full
+# stack under the 1 um M8 strap leaves a pad 0.97 um tall.
+add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid memory -layers {M8 M9} -cut_pitch {0.114 0.114}

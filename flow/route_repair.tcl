@@ -61,5 +61,6 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "route repair, round $round: [llength $crowded] cells given room, [dict size $touched] nets routed again"
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
+  global_connect
   detailed_route -output_drc $drc_report -verbose 1
 }

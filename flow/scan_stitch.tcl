@@ -34,16 +34,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 lappend chains [order_strip [dict get $domains hclk]]
 
-# no chain may end on a synchronizer's first stage: move such a flop one place up the chain
+# No chain may end on a synchronizer's first stage, so the last flop that is none moves to the end.
+# First stages can stand side by side, as the bits of the response register do.
 set roots [concat [lrepeat 16 clk_core] hclk]
 for {set chain 0} {$chain < 17} {incr chain} {
   set flops [lindex $chains $chain]
   set position [expr {[llength $flops] - 1}]
   while {$position > 0 && [is_first_stage [lindex $flops $position] [lindex $roots $chain]]} {
-    set flops [lreplace $flops $position-1 $position [lindex $flops $position] [lindex $flops $position-1]]
     incr position -1
   }
-  lset chains $chain $flops
+  lset chains $chain [concat [lreplace $flops $position $position] [list [lindex $flops $position]]]
 }
 
 # each scan port gets a buffer at its pin
@@ -85,9 +85,16 @@ for {set chain 0} {$chain < 17} {incr chain} {
   $scan_out disconnect
   set out_net [odb::dbNet_create $block scan_out_$chain]
   $scan_out connect $out_net
+
+  # A tie net that took the port's name and keeps other loads would be joined to the port again in a
+  # written netlist, against the buffer's output, so it is renamed.
   if {$tie_net ne "NULL"} {
+    if {[string map {\\ {}} [$tie_net getName]] eq [$scan_out getName]} {
+      $tie_net rename scan_tie_$chain
+    }
     lappend tie_nets $tie_net
   }
+
   set buffer [port_buffer $block scan_out_buffer_$chain $scan_out]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
@@ -122,3 +129,6 @@ proc remove_unloaded {net} {
 foreach net [lsort -unique $tie_nets] {
   remove_unloaded $net
 }
+
+# supplies of the port buffers
+global_connect

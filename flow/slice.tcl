@@ -21,8 +21,39 @@ foreach inst [$block getInsts] {
     dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-set free [dict create]
+
+# The grid's via stacks from the rails to each M9 strap cover the pins beneath them. Under a stack the
+# router finds no way into a locked flop's pins and leaves shorts, so no sliced flop comes within two
+# sites of a stack.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set stacks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M2"} {
+        dict set stacks [list [expr {[$box xMin] - 2 * $site_width}] [expr {[$box xMax] + 2 * $site_width}]] 1
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  foreach span [dict keys $stacks] {
+    dict lappend fixed [[$row getBBox] yMin] $span
+  }
+}
+puts "slice: [dict size $stacks] via stack columns kept clear"
+
+set free [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set low [expr {max([$box xMin], $west)}]

@@ -64,6 +64,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "INFO placed utilization %.1f%%" [expr {100 * $area / $dbu / $dbu / ($width * $height)}]]
 
+# threshold voltage: SLVT on at most 28% of the cells, fill, decaps and taps aside
+set cells 0
+set fastest 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILL|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr fastest
+  }
+}
+verdict slvt_share [expr {$cells > 0 && $fastest <= 0.28 * $cells}] \
+  [format "%d of %d cells, %.1f%%" $fastest $cells [expr {$cells > 0 ? 100.0 * $fastest / $cells : 0}]]
+
 # memories: R0, two columns of four flush with the east edge, a 4 um channel, fixed
 set memories {}
 foreach inst [$block getInsts] {

@@ -26,6 +26,8 @@ step() {
 # function: lock, design, bench and mutants
 step function make signoff-function
 step bench-banks make bench-banks
+step xcheck make xcheck
+step xcheck-cases make xcheck-cases
 
 # synthesis, placement and the placed design's checks
 step synth make synth
@@ -34,6 +36,8 @@ step equivalence make equivalence-placed
 step early-signoff make signoff-early
 step floorplan make check-floorplan
 step floorplan-cases make check-floorplan-cases
+step scan-shift make scan-shift
+step scan-shift-cases make scan-shift-cases
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,8 +3,12 @@ design = "design.json"
 
 [files]
 synth = "build/synth/acu.v"
-def = "build/flow/results/asap7/acu/base/6_final.def"
-gds = "build/flow/results/asap7/acu/base/6_final.gds"
+def = "build/flow/handoff/acu.def"
+gds = "build/flow/handoff/acu.gds"
+
+# The grid and drop checks feed VDD and VSS over the block pins, the M9 straps along their whole length, so
+# no power.sources are given. The chip's grid connects to every strap, and its own drop down to the straps
+# adds to the block's, so the chip's budget must leave room for both.
 
 [[mode]]
 name = "func"
