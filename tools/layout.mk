@@ -67,6 +67,7 @@ eco: route
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_ECO)/5_route.sdc
 	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(LAYOUT_ECO)/5_route.odb
+	grep -q '^eco: 0 violations after the repair' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco/5_4_eco.log
 
 finish: eco
 	rm -f $(LAYOUT_ECO)/6_final.def $(LAYOUT_ECO)/6_final.gds
