@@ -60,6 +60,7 @@ package acu_model_pkg;
     logic [5:0] tag;
     logic [7:0] lane_valid;
     logic [7:0][31:0] data;
+    logic [7:0] unknown;
     logic [3:0] op;
     int cycles;
     int rows;
@@ -67,6 +68,7 @@ package acu_model_pkg;
     int words;
     int word_index[LANES];
     logic [31:0] word_old[LANES];
+    logic word_known[LANES];
     logic [31:0] word_operand[LANES];
   } outcome_t;
 
@@ -86,6 +88,9 @@ package acu_model_pkg;
     int num_banks;
     int capacity;
     logic [31:0] memory[];
+
+    // SRAM contents are not reset, so a word is known only once written by exchange or through the window
+    logic known[];
 
     // fabric registers
     logic [1:0] ctrl;
@@ -109,7 +114,11 @@ package acu_model_pkg;
       num_banks = banks;
       capacity = WORDS_PER_BANK * banks;
       memory = new[capacity];
-      foreach (memory[i]) memory[i] = '0;
+      known = new[capacity];
+      foreach (memory[i]) begin
+        memory[i] = '0;
+        known[i] = 1'b0;
+      end
       fabric_reset();
       core_reset();
       credit_overflow = 1'b0;
@@ -222,6 +231,7 @@ package acu_model_pkg;
       outcome.tag = beat.tag;
       outcome.lane_valid = beat.lane_valid;
       outcome.data = '0;
+      outcome.unknown = '0;
       outcome.op = op;
       outcome.cycles = cycles_of(beat);
       outcome.rows = rows_of(beat);
@@ -237,12 +247,15 @@ package acu_model_pkg;
           outcome.words++;
           outcome.word_index[slot] = word;
           outcome.word_old[slot] = memory[word];
+          outcome.word_known[slot] = known[word];
           outcome.word_operand[slot] = beat.data[lane];
         end else begin
           outcome.word_operand[slot] = apply(op, outcome.word_operand[slot], beat.data[lane]);
         end
         outcome.data[lane] = memory[word];
+        outcome.unknown[lane] = !known[word];
         memory[word] = apply(op, memory[word], beat.data[lane]);
+        if (op == OP_XCHG) known[word] = 1'b1;
       end
       return outcome;
     endfunction
@@ -257,6 +270,12 @@ package acu_model_pkg;
 
     function void window_write(logic [10:0] addr, logic [31:0] data);
       memory[reduce(addr)] = data;
+      known[reduce(addr)] = 1'b1;
+    endfunction
+
+    function void learn(int word, logic [31:0] data);
+      memory[word] = data;
+      known[word] = 1'b1;
     endfunction
 
     static function logic opmap_valid(logic [31:0] value);

@@ -1,7 +1,7 @@
 module acu_tb;
   import acu_model_pkg::*;
 
-  // capacity of the model; a bank-count build sets it with the design's own parameter
+  // capacity of the model, set together with the design's parameter by a bank-count build
   parameter int NUM_BANKS = 8;
 
   localparam int FRONT_STAGES = 7;
@@ -66,6 +66,8 @@ module acu_tb;
     outcome_t outcome;
     longint accept_cycle;
     longint return_cycle;
+    realtime accept_time;
+    realtime return_time;
     logic held;
     logic counted;
     int index;
@@ -94,6 +96,7 @@ module acu_tb;
     logic [31:0] mode_opmap;
     int window_word;
     logic [31:0] expected_read;
+    logic expected_known;
     longint counter_lower[COUNTERS];
     longint start_cycle;
     longint end_cycle;
@@ -103,6 +106,8 @@ module acu_tb;
     realtime end_time;
     logic error_first;
     logic check_status;
+    int beats_at_start;
+    logic busy_at_start;
   endclass
 
   // core-side state
@@ -123,6 +128,7 @@ module acu_tb;
   logic [31:0] sample_hrdata = '0;
 
   beat_record in_flight[$];
+  beat_record recent_returns[$];
   beat_record front[FRONT_STAGES];
   beat_record dispatch;
   int dispatch_issue = 0;
@@ -334,7 +340,9 @@ module acu_tb;
     end
 
     // return beat
-    if (sample_ret_valid && !(core_reset_active && core_cycle > core_reset_fall_cycle + 5)) check_return();
+    // before the reset has acted, and with nothing accepted, a return beat is left from the start state
+    if (sample_ret_valid && !(core_reset_active && (core_cycle > core_reset_fall_cycle + 5 || in_flight.size() == 0)))
+      check_return();
 
     // hold from the beat in D
     hold = 1'b0;
@@ -428,6 +436,7 @@ module acu_tb;
     record.beat = sample_beat;
     record.outcome = model.execute(sample_beat);
     record.accept_cycle = core_cycle;
+    record.accept_time = core_rise_time;
     record.return_cycle = -1;
     record.held = record.outcome.cycles > 1;
     record.index = beats_accepted;
@@ -458,8 +467,14 @@ module acu_tb;
   function automatic void check_return();
     beat_record record;
     int latency;
-    if (in_flight.size() == 0) fail("return beat with no beat in flight");
+    if (in_flight.size() == 0) begin
+      fail("return beat with no beat in flight");
+      return;
+    end
     record = in_flight.pop_front();
+    record.return_time = core_rise_time;
+    recent_returns.push_back(record);
+    if (recent_returns.size() > 32) void'(recent_returns.pop_front());
     last_activity_cycle = core_cycle;
     if (sample_ret_tag !== record.outcome.tag)
       fail($sformatf("beat %0d: ret_tag %0d, expected %0d", record.index, sample_ret_tag, record.outcome.tag));
@@ -467,7 +482,7 @@ module acu_tb;
       fail($sformatf("beat %0d: ret_lane_valid %02h, expected %02h", record.index, sample_ret_lane_valid,
                      record.outcome.lane_valid));
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!failed && sample_ret_lane_data[32*lane+:32] !== record.outcome.data[lane]) begin
+      if (!failed && !record.outcome.unknown[lane] && sample_ret_lane_data[32*lane+:32] !== record.outcome.data[lane]) begin
         for (int other = 0; other < LANES; other++)
           $display("  lane %0d valid %0b addr %4d operand %08h returned %08h expected %08h", other,
                    record.beat.lane_valid[other], record.beat.addr[other], record.beat.data[other],
@@ -744,7 +759,8 @@ module acu_tb;
     end
     if (ahb_address == null) begin
       if (hresetn && ahb_queue.size() > 0) begin
-        if (ahb_data == null) ahb_address = ahb_queue.pop_front();
+        // nested, because this simulator miscompiled the null test joined with hresetn by &&
+      if (ahb_data == null) ahb_address = ahb_queue.pop_front();
         else if (!ahb_data.error_first) ahb_address = ahb_queue.pop_front();
       end
     end
@@ -833,6 +849,8 @@ module acu_tb;
     txn.start_cycle = core_cycle;
     txn.start_hclk = hclk_cycle;
     txn.start_time = $realtime;
+    txn.beats_at_start = beats_accepted;
+    txn.busy_at_start = in_flight.size() > 0;
     if (!txn.select || !txn.trans[1]) begin
       txn.access = model.decode(1'b0, 12'h018, 3'd2, '0);
       txn.access.error = 1'b0;
@@ -861,6 +879,7 @@ module acu_tb;
       COMMAND_WINDOW_READ: begin
         txn.window_word = model.reduce(txn.access.window_addr);
         txn.expected_read = model.memory[txn.window_word];
+        txn.expected_known = model.known[txn.window_word];
       end
       COMMAND_WINDOW_WRITE: model.window_write(txn.access.window_addr, txn.wdata);
       default: ;
@@ -894,6 +913,7 @@ module acu_tb;
     if (txn.access.error) begin
       if (!txn.error) fail($sformatf("transfer at %03h (size %0d, write %0b) answered OKAY, expected ERROR", txn.addr,
                                      txn.size, txn.write));
+      check_length(txn);
       return;
     end
     if (txn.access.command == COMMAND_NONE) begin
@@ -914,6 +934,7 @@ module acu_tb;
     end
 
     // core commands
+    check_length(txn);
     either = core_reset_near(txn);
     if (txn.error && !either) fail($sformatf("command at %03h answered ERROR outside a core reset", txn.addr));
     if (!txn.error && core_reset_certain(txn)) fail($sformatf("command at %03h answered OKAY during a core reset",
@@ -943,11 +964,14 @@ module acu_tb;
     case (txn.access.command)
       COMMAND_WINDOW_READ: begin
         if (uncertain_values.exists(txn.window_word)) begin
-          if (!(txn.rdata inside {uncertain_values[txn.window_word]}))
+          if (uncertain_values[txn.window_word].size() > 0 && !(txn.rdata inside {uncertain_values[txn.window_word]}))
             fail($sformatf("word %0d read %08h after a reset, which no order of its updates gives", txn.window_word,
                            txn.rdata));
-          model.memory[txn.window_word] = txn.rdata;
+          model.learn(txn.window_word, txn.rdata);
           uncertain_values.delete(txn.window_word);
+        end else if (!txn.expected_known) begin
+          if (!model.known[txn.window_word] && beats_accepted == txn.beats_at_start)
+            model.learn(txn.window_word, txn.rdata);
         end else if (txn.rdata !== txn.expected_read) begin
           fail($sformatf("WINDOW_DATA read of word %0d gave %08h, expected %08h", txn.window_word, txn.rdata,
                          txn.expected_read));
@@ -968,6 +992,44 @@ module acu_tb;
     endcase
   endfunction
 
+  // data phase lengths in hclk cycles, for a command only at the nominal clocks without traffic, reload or reset
+  function automatic void check_length(ahb_txn txn);
+    int length;
+    int low;
+    int high;
+    realtime last_reset;
+    length = int'(hclk_cycle - txn.start_hclk);
+    if (txn.access.error) begin
+      low = (txn.write && txn.addr == REG_OPMAP && txn.size == 3'd2) ? 3 : 2;
+      if (length != low) fail($sformatf("ERROR at %03h took %0d cycles, expected %0d", txn.addr, length, low));
+      return;
+    end
+    if (txn.error) return;
+    last_reset = core_reset_fall_time;
+    if (core_reset_rise_time > last_reset) last_reset = core_reset_rise_time;
+    if (fabric_reset_fall_time > last_reset) last_reset = fabric_reset_fall_time;
+    if (fabric_reset_rise_time > last_reset) last_reset = fabric_reset_rise_time;
+    if (period_ns < 0.934 || period_ns > 0.952) return;
+    if (txn.busy_at_start || beats_accepted != txn.beats_at_start || txn.start_time < last_reset + 400ns) return;
+    case (txn.access.command)
+      COMMAND_MODE: begin
+        low = 12;
+        high = 16;
+      end
+      COMMAND_WINDOW_READ, COMMAND_WINDOW_WRITE: begin
+        low = 13;
+        high = 17;
+      end
+      default: begin
+        low = 11;
+        high = 15;
+      end
+    endcase
+    if (length < low || length > high)
+      fail($sformatf("command at %03h took %0d cycles without traffic, expected %0d to %0d", txn.addr, length, low,
+                     high));
+  endfunction
+
   // STATUS bits lag the core by up to three hclk cycles
   function automatic void check_status(ahb_txn txn);
     logic quiet_core;
@@ -984,6 +1046,29 @@ module acu_tb;
       fail("STATUS.IDLE clear with the pipeline empty");
     if (quiet_core && busy_since_cycle >= 0 && busy_since_cycle + 12 < txn.start_cycle && txn.rdata[0] !== 1'b0)
       fail("STATUS.IDLE set with beats in flight");
+    if (quiet_core && txn.rdata[0] === 1'b1) check_idle_set(txn);
+  endfunction
+
+  // a data phase shows IDLE as the synchronizer's first flop took it one or two hclk edges before the address
+  // phase, and the core's flag follows the pipeline one clk_core cycle late
+  function automatic void check_idle_set(ahb_txn txn);
+    realtime earliest;
+    realtime latest;
+    realtime settled;
+    earliest = txn.start_time - 4ns;
+    latest = txn.start_time - 2ns;
+    foreach (in_flight[i]) begin
+      settled = in_flight[i].accept_time + period_ns * 1ns + 100ps;
+      if (settled < earliest)
+        fail($sformatf("STATUS.IDLE set with beat %0d in the pipeline since %0t", in_flight[i].index,
+                       in_flight[i].accept_time));
+    end
+    foreach (recent_returns[i]) begin
+      settled = recent_returns[i].accept_time + period_ns * 1ns + 100ps;
+      if (settled < earliest && latest < recent_returns[i].return_time)
+        fail($sformatf("STATUS.IDLE set at %0t, while beat %0d was in the pipeline from %0t to %0t", latest,
+                       recent_returns[i].index, recent_returns[i].accept_time, recent_returns[i].return_time));
+    end
   endfunction
 
   task automatic ahb_submit(ahb_txn txn);
@@ -1084,6 +1169,7 @@ module acu_tb;
     int words[$];
     int word;
     logic found;
+    logic open;
     logic overflowed;
     foreach (dropped[i]) for (int w = 0; w < dropped[i].outcome.words; w++) begin
       word = dropped[i].outcome.word_index[w];
@@ -1098,8 +1184,12 @@ module acu_tb;
         if (!found && dropped[i].outcome.word_index[w] == word) begin
           values.push_back(dropped[i].outcome.word_old[w]);
           found = 1'b1;
+          open = !dropped[i].outcome.word_known[w];
         end
-      if (!found) values.push_back(model.memory[word]);
+      if (!found) begin
+        values.push_back(model.memory[word]);
+        open = !model.known[word];
+      end
       foreach (cut_write_word[i]) if (cut_write_word[i] == word) values.push_back(cut_write_data[i]);
       overflowed = 1'b0;
       foreach (dropped[i]) for (int w = 0; w < dropped[i].outcome.words; w++)
@@ -1115,10 +1205,8 @@ module acu_tb;
       foreach (cut_write_word[i]) if (cut_write_word[i] == word && !(cut_write_data[i] inside {values}))
         values.push_back(cut_write_data[i]);
       if (overflowed) note($sformatf("word %0d has too many possible values to check after the reset", word));
+      if (overflowed || open) uncertain_values[word] = {};
       else uncertain_values[word] = values;
-      if (overflowed) begin
-        uncertain_values[word] = {};
-      end
     end
     dropped.delete();
     cut_write_word.delete();
@@ -1131,15 +1219,7 @@ module acu_tb;
     logic [31:0] value;
     settle_uncertain();
     foreach (uncertain_values[word]) words.push_back(word);
-    foreach (words[i]) begin
-      if (uncertain_values[words[i]].size() == 0) begin
-        uncertain_values.delete(words[i]);
-        window_read(11'(words[i]), value);
-        model.memory[words[i]] = value;
-      end else begin
-        window_read(11'(words[i]), value);
-      end
-    end
+    foreach (words[i]) window_read(11'(words[i]), value);
   endtask
 
   // beat shapes
@@ -1209,6 +1289,26 @@ module acu_tb;
     if (with_exchange) value[4*random_below(8)+:4] = OP_XCHG;
     return value;
   endfunction
+
+  // the SRAMs start with any contents, so every word is first written by exchange beats, eight words a beat
+  task automatic initialize_memory();
+    beat_t beat;
+    logic [1:0] ctrl;
+    logic [31:0] map;
+    ctrl = model.ctrl;
+    map = model.opmap;
+    set_opmap(32'h8888_8888);
+    write_register(REG_CTRL, 32'h1);
+    ready_check_after = core_cycle + 4;
+    for (int base = 0; base < CAPACITY; base += LANES) begin
+      beat = blank_beat(3'(random_below(8)));
+      for (int lane = 0; lane < LANES; lane++) set_lane(beat, lane, 11'(base + lane), random_word());
+      offer(beat);
+    end
+    drain();
+    set_opmap(map);
+    write_register(REG_CTRL, {30'b0, ctrl});
+  endtask
 
   // power-on: both resets for the minimum length from whatever state the design starts in
   task automatic power_on();
@@ -1558,6 +1658,7 @@ module acu_tb;
       ahb_read(12'(offset), txn);
       if (offset == 'h04 && txn.rdata !== 32'h1) fail($sformatf("STATUS %08h after reset", txn.rdata));
     end
+    initialize_memory();
 
     // every field written and read back
     for (int value_ctrl = 0; value_ctrl < 4; value_ctrl++) begin
@@ -1703,6 +1804,30 @@ module acu_tb;
     set_mode(1'b1, 1'b1);
     drain();
     check_counters();
+
+    // STATUS read in every hclk cycle while a lone beat passes, one with no active lane among them
+    for (int n = 0; n < 12; n++) begin
+      beat_t beat;
+      batch.delete();
+      for (int read = 0; read < 24; read++) begin
+        txn = make_txn(1'b0, REG_STATUS, '0);
+        ahb_submit(txn);
+        batch.push_back(txn);
+      end
+      wait_hclk(2 + random_below(3));
+      case (n % 4)
+        0: beat = blank_beat(3'(random_below(8)));
+        1: begin
+          beat = blank_beat(3'(random_below(8)));
+          set_lane(beat, random_below(LANES), 11'(random_below(CAPACITY)), random_word());
+        end
+        2: beat = beat_spread(3'(random_below(8)));
+        default: beat = beat_with_cycles(3'(random_below(8)), 2 + random_below(3));
+      endcase
+      offer(beat);
+      foreach (batch[i]) ahb_wait_done(batch[i]);
+      drain();
+    end
   endtask
 
   // resets of the kind chosen for the run
@@ -1910,6 +2035,30 @@ module acu_tb;
         for (int op = 0; op < 8; op++) offer(beat_random(3'(op), random_below(4)));
         drain();
       end
+
+      // a window or counter read with its address phase at each hclk edge around the fall of CORE_IN_RESET,
+      // which must wait behind the reload, or admission would stay closed
+      for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          drain();
+          core_reset_assert();
+          if (kind == 0) txn = make_txn(1'b0, REG_WINDOW_DATA, '0);
+          else txn = make_txn(1'b0, REG_BEATS + 12'(4 * random_below(COUNTERS)), '0);
+          fork
+            core_reset_release();
+            begin
+              wait (rst_core_n === 1'b1);
+              wait_core(2);
+              wait_hclk(edge_index);
+              ahb_submit(txn);
+            end
+          join
+          ahb_wait_done(txn);
+          wait_core_running();
+          for (int n = 0; n < 4; n++) offer(beat_random(3'(random_below(8)), random_below(4)));
+          drain();
+        end
+      end
       first_beat_after_reset = 1'b1;
       set_opmap(OPMAP_RESET);
     end
@@ -2065,6 +2214,7 @@ module acu_tb;
     model = new(NUM_BANKS);
     note($sformatf("test %s, seed %0d, %0d banks", test_name, seed, NUM_BANKS));
     power_on();
+    if (test_name != "ahb") initialize_memory();
     case (test_name)
       "workload": test_workload();
       "random": test_random();
