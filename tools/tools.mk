@@ -39,7 +39,6 @@ EQUIV_DIR ?= build/equivalence
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_SCAN ?= 0
-EQUIV_WORK = $(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))
 
 comma := ,
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(SYNTH_LIBS))))
@@ -76,4 +75,4 @@ equivalence: $(EQUIV_NETLIST)
 	  "budget_wall_s: 3600" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_WORK) && eqcheck --config job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml
