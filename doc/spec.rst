@@ -437,6 +437,12 @@ core offset       1.08 um east-west, 1.62  kept in the ratio 1 to 1.5 so that th
 die (outline)     104.22 x 156.33 um       ratio 1.5
 ================= ======================== ==================================================
 
+The first synthesis replaced these estimates. Its standard cells take 5,927 um\ :sup:`2` (41,235 cells), so the
+design takes 8,174 um\ :sup:`2` with the SRAMs, and 56% of it gives a core of 98.658 x 147.960 um (1,827 sites by
+548 rows, 14,597 um\ :sup:`2`, aspect 1.4997) inside a die of 100.818 x 150.120 um (15,135 um\ :sup:`2`). This
+outline is frozen with the RTL, which is frozen at commit 75a46e6 of the repository; a later RTL change needs a reason
+from a report, a review or a failing test.
+
 The swap to scan flops adds 0.073 um\ :sup:`2` per flop (SDFHx1 against DFFHQNx1). With about 9,400 flops (est.) the
 cells grow by about 690 um\ :sup:`2`, and utilization after the swap is about 60% (est.). The outline is fixed and
 does not grow.
@@ -505,8 +511,10 @@ east, south      none
 Power grid and IR drop
 ----------------------
 
-Power uses M1 and M2 rails along the rows, M9 vertical straps and M8 horizontal straps, with stacked vias from M9 to
-the rails and to the SRAMs' M4 supply stripes. Signals route on M1 to M7 only. The M9 straps are the block's supply
+Power uses M1 and M2 rails along the rows and M9 vertical straps, with stacked vias from M9 to the rails, and a
+macro grid of M5 and M8 straps over the SRAMs' M4 supply stripes. M8 straps across the standard-cell rows are not
+built, because the grid builder keeps every rail's via stack to M9 clear of any M8 strap and left the rails under such
+straps unconnected. Signals route on M1 to M7 only. The M9 straps are the block's supply
 pins, and the supply enters over them.
 
 The drop is budgeted at 3% of the 0.7 V nominal supply, 21 mV, on VDD and on VSS separately. The SRAMs draw 2.5 mW
@@ -521,7 +529,9 @@ via stack M9 to M2 at each strap (81 ohm)           20 uA per stack             
 via stacks M9 to M4 over an SRAM (46 ohm each)      3.6 mA over 90 stacks (two straps a net, 45 stripes)  1.9 mV
 =================================================== ===================================================== =========
 
-The worst drop is thus about 2.4 mV on either rail (est.), about 11% of the budget. M9 straps of each net are 10.8 um
+The worst drop is thus about 2.4 mV on either rail (est.), about 11% of the budget. The sign-off run measured
+more, because the workload draws 110 mW at the typical corner rather than the 35 mW assumed here: 11.8 mV (1.69%) on
+VDD and 17.4 mV (2.48%) on VSS, both within the 3% limit. M9 straps of each net are 10.8 um
 apart (40 rows), with two straps of each net over each SRAM column, and the M8 straps use the same pitch. Each strap
 takes about one vertical track on M3, M5 and M7 for its via column, about 1% of the tracks.
 
