@@ -97,7 +97,8 @@ Return link
 Each accepted beat returns exactly one beat, in the order of acceptance. ret_valid is high for one cycle per beat,
 and return beats may follow in consecutive cycles. ret_tag and ret_lane_valid repeat the request, and ret_lane_data
 holds each active lane's fetched value and zero for each inactive lane. The receiver must take every beat, because
-the link has no ready. A slot is reserved for each beat at its acceptance, so the ACU never offers more beats than the
+the link has no ready. ret_valid and ret_lane_valid are reset, but ret_tag and ret_lane_data are not, so they are
+unknown after power-up until the first return beat and carry meaning only while ret_valid is high. A slot is reserved for each beat at its acceptance, so the ACU never offers more beats than the
 receiver has given credits.
 
 A beat accepted at edge 1 is returned at edge 15 (ret_valid high after edge 14) when neither it nor any beat ahead of
@@ -208,7 +209,8 @@ in addition until every beat in the pipeline has returned, at most about 70 clk_
 eight beats of k = 8 ahead of it. A reload (see Resets) has priority over the transfer's command and may be ahead of
 it, with its own drain. No transfer waits more than 80 hclk cycles.
 
-While the fabric sees CORE_IN_RESET, a transfer that needs the core gets an ERROR after its decide cycle. A command
+While the fabric sees CORE_IN_RESET, a transfer that needs the core gets an ERROR after its decide cycle and one
+more wait cycle, so its data phase takes four hclk cycles. A command
 cut by a core reset gets an ERROR once the fabric has seen cmd_ack low. A command whose acknowledge the fabric has
 already seen completes with OKAY, even when the core reset follows.
 
