@@ -1339,7 +1339,7 @@ module acu_tb;
     end
   endtask
 
-  // receiver settings; a smaller buffer takes effect by withholding freed slots
+  // receiver settings, a larger buffer returning its new slots at once
   task automatic set_receiver(int slots, int delay);
     if (slots > receiver_slots) receiver_pending += slots - receiver_slots;
     receiver_slots = slots;
