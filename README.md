@@ -1,0 +1,93 @@
+# Lanesboro-ACU
+
+Lanesboro-ACU is the shader cluster's same-address combining atomic unit, built as one flat ASAP7 hard
+macro named `acu`. Each cycle it takes one request beat of eight lanes, sorts the lanes by word address,
+combines lanes that hit the same word with a segmented scan, performs one read-modify-write per 64-bit row
+in eight SRAM banks (2,048 words), and returns every lane's fetched value in lane order over a credited
+link. AHB-Lite on a separate fabric clock holds the mode registers, event counters and a window for
+initializing words. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`.
+
+![Routed layout](doc/layout.png)
+
+## Targets and measured results
+
+Figures come from the whole sign-off run r04 (`make signoff` on commit 0312b63's scripts, bench of
+commit 1e89b0c, RTL of commit 75a46e6) unless the row names another run; `runs/` holds the table
+and a record of each run. The picture above is r04's routed layout.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +47.5 ps slack | r04 sign-off |
+| hold at FF (and SS, TT) | 10 ps uncertainty | +7.3 ps slack | r04 sign-off |
+| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; 85 crossings, each with its scheme | r04 sign-off |
+| scan shift mode | both clocks 10 ns | setup and hold met; 17 chains shift a pattern in simulation | r04 |
+| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | sdc and slack pass | r04 sign-off |
+| request to return latency, no bank contention | at most 18 cycles | 14 cycles | bench, every run |
+| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | bench test=workload |
+| outline | 1.5 times as tall as wide, 56% start | core 98.658 x 147.960 um (14,597 um2), aspect 1.4997, 56.0%; die 100.818 x 150.120 um | r02, frozen |
+| placed cells | about 52,000 (estimate) | 55,130 placed (41,235 at synthesis), 69.3% | r04 |
+| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check passes | r04 |
+| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | r04 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps, M8 only over the SRAMs (open) | r04 |
+| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.52% VDD, 2.59% VSS | r04 sign-off |
+| SLVT share | at most 28% of cells | 10.9% | r04 |
+| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains, 58 clock gates | r04 |
+| clock tree | built, within sign-off's bars | 212 ps insertion at SS, skew 44 ps, port skew 26 ps (bar 47 ps), slew 19 ps | r04 sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules, LVS and routing pass | r04 sign-off |
+| function | bench, coverage, mutants, gate simulation | 11 runs pass; 99.3% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants; 88 of 88 gate runs | r04 sign-off |
+| power | | 107.4 mW on test=workload at TT, about 67 mW of it the SRAMs | r04 sign-off |
+
+## Status
+
+The design is **not signed off**. In r04 every check of the sign-off command passed but record,
+because `runs/signoff.csv` had no row yet; gatesim and drc failed there only on two rows of
+`signoff/pending` that no longer covered a failure, and those rows are gone. `signoff/pending` lists
+what is still open, with its figure and cause:
+
+- record: no row in runs/signoff.csv from a whole run with --record.
+- M8 straps run only over the SRAMs. Across the core the grid builder kept the rails' via stacks to M9
+  clear of every M8 strap and left the rails under them unconnected (PDN-0179), see run r02.
+
+The RTL is frozen at commit 75a46e6. Since then an RTL change needs a reason from a report, a review
+or a failing test. The outline that the 56% starting utilization gives is frozen with it.
+
+Known weaknesses: four mutants survive (bit 21 of the LANES counter, which needs 2^21 events; the SRAM
+write clock inverted; B3 left out of a bank's busy; a window read forced to write its row back), each
+judged to change nothing at the ports but not proved so. The bench does not cover counter wrap, hready
+held low by another slave, synchronizers that resolve one edge late, or the workload, credit and reset
+runs below eight banks. ret_tag and ret_lane_data carry no reset and are qualified by ret_valid.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run signoff/acu.toml --only lock,design,bench,mutants`, the testbench at 4 to 7 banks,
+synthesis, the flow through placement with its checks, equivalence of the placed netlist with the RTL,
+`signoff run --early` on the placed DEF, and the floorplan and scan check with its bad inputs. Other
+targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+outside CI; they need the Debian package rumur), `make layout` (the whole layout and hand-off views) and
+`make signoff` (everything from a clean checkout to GDS, then the sign-off command and the project's own
+checks).
+
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
+It also needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and
+KLayout, and the team's synthesis, layout, simulation and equivalence tools, which `tools/README.rst`
+lists with their versions and the steps that each runs.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| model/ | the reference model, the SRAM's simulation model and the protocol models |
+| tb/ | the self-checking testbench |
+| constraints/ | the functional and scan-shift constraints |
+| flow/ | the flow's settings and Tcl hooks (floorplan, pins, grid, scan, slice, clock tree, routing, ECO) |
+| tools/ | everything that names the team's tools |
+| scripts/ | the project's own checks and the CI step runner |
+| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| runs/ | the table of runs and a record of each run that decided something |
+| doc/ | specification, interface, design review and integration notes |
+| tests/cases/ | the bad inputs on which the project's own checks are seen to fail |
