@@ -39,14 +39,15 @@ and a record of each run. The picture above is r04's routed layout.
 
 ## Status
 
-The design is **not signed off**. In r04 every check of the sign-off command passed but record,
-because `runs/signoff.csv` had no row yet; gatesim and drc failed there only on two rows of
-`signoff/pending` that no longer covered a failure, and those rows are gone. `signoff/pending` lists
-what is still open, with its figure and cause:
+The sign-off command's checks all pass on r04's layout: a whole run with --record (r05, on the same
+layout and sources) passed 28 checks, and its only failure was the open-item row for record itself,
+which that run's figures in `runs/signoff.csv` made stale and which is now removed. No whole run has
+yet printed SIGNOFF PASS, so the design is **not yet signed off**; the next `make signoff` is expected
+to. One item of the project's own stays open in `signoff/pending`:
 
-- record: no row in runs/signoff.csv from a whole run with --record.
 - M8 straps run only over the SRAMs. Across the core the grid builder kept the rails' via stacks to M9
-  clear of every M8 strap and left the rails under them unconnected (PDN-0179), see run r02.
+  clear of every M8 strap and left the rails under them unconnected (PDN-0179), see run r02. The rails
+  reach the M9 straps directly, and the drop is 2.59% against the 3% limit.
 
 The RTL is frozen at commit 75a46e6. Since then an RTL change needs a reason from a report, a review
 or a failing test. The outline that the 56% starting utilization gives is frozen with it.
