@@ -92,3 +92,13 @@ min = 1000
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 18
+
+# eight banks, one row update a bank each cycle when rows spread across the banks
+[[goal]]
+figure = "bench_row_updates_per_kcycle"
+min = 8000
+
+# outline frozen at 56% starting utilization, 100.818 x 150.120 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 15135
