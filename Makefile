@@ -5,7 +5,7 @@ include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/acu.toml
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff
+.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff worst-paths
 
 # the test command of the README
 ci:
@@ -71,9 +71,31 @@ signoff:
 	  > $(LAYOUT_WORK)/final_floorplan_check.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|floorplan)' $(LAYOUT_WORK)/final_floorplan_check.log; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_HANDOFF)/acu.v || status=1; \
 	exit $$status
+
+# the run's worst paths for its record: five setup at SS and five hold at FF in functional mode, the worst
+# of each in shift mode, one timing session each
+WORST_PATHS = build/signoff/worst_paths
+
+worst-paths:
+	mkdir -p $(WORST_PATHS)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=func CORNER=SS SIDE=max COUNT=5 SDC=constraints/acu_func.sdc \
+	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/func_setup.log 2>&1 & \
+	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=func CORNER=FF SIDE=min COUNT=5 SDC=constraints/acu_func.sdc \
+	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/func_hold.log 2>&1 & \
+	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=shift CORNER=SS SIDE=max COUNT=1 SDC=constraints/acu_shift.sdc \
+	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/shift_setup.log 2>&1 & \
+	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=shift CORNER=FF SIDE=min COUNT=1 SDC=constraints/acu_shift.sdc \
+	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/shift_hold.log 2>&1 & \
+	wait
+	for part in func_setup func_hold shift_setup shift_hold; do \
+	  grep -q '^cell .* slack' $(WORST_PATHS)/$$part.log || { echo "FAIL worst paths $$part"; tail -5 $(WORST_PATHS)/$$part.log; exit 1; }; \
+	  sed -n '/worst endpoints$$/,$$p' $(WORST_PATHS)/$$part.log; echo; \
+	done > $(WORST_PATHS).txt
+	cat $(WORST_PATHS).txt
 
 # four-state reset check and its bad input
 xcheck:
