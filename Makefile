@@ -5,7 +5,7 @@ include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/acu.toml
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff worst-paths
+.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff worst-paths handoff-check handoff-cases
 
 # the test command of the README
 ci:
@@ -53,9 +53,10 @@ check-floorplan-cases:
 # with the clock report of the final layout and its picture
 layout: handoff clock-report route-image
 
-# Sign-off rebuilds the layout from synthesis to GDS, ECO included, then runs the sign-off command, the
-# floorplan check on the final DEF, the clock report at each corner, the four-state reset check and the scan
-# shift through the final netlist. The checks all run, and the target fails if any of them failed.
+# Sign-off rebuilds the layout from synthesis to GDS, ECO included, and its hand-off views, then runs the
+# sign-off command, the floorplan check on the final DEF, the read-back of the views, the clock report at each
+# corner, the four-state reset check and the scan shift through the final netlist. The checks all run, and the
+# target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/acu
 FINAL_DEF = $(LAYOUT_HANDOFF)/acu.def
 
@@ -64,12 +65,13 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) place-check
 	$(MAKE) finish
-	$(MAKE) handoff route-image
+	$(MAKE) handoff-views route-image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
 	DEF=$(FINAL_DEF) CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) $(FLOORPLAN_CHECK) \
 	  > $(LAYOUT_WORK)/final_floorplan_check.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|floorplan)' $(LAYOUT_WORK)/final_floorplan_check.log; \
+	$(MAKE) handoff-check || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) xcheck || status=1; \
@@ -96,6 +98,27 @@ worst-paths:
 	  sed -n '/worst endpoints$$/,$$p' $(WORST_PATHS)/$$part.log; echo; \
 	done > $(WORST_PATHS).txt
 	cat $(WORST_PATHS).txt
+
+# the hand-off views read back as the chip's team reads them, and the read-back's own bad inputs: a pin moved
+# to the east edge of the abstract, and a request input's checks taken out of the functional SS view
+handoff-check:
+	scripts/check_handoff.sh $(LAYOUT_HANDOFF) $(HANDOFF_WORK)/check
+
+HANDOFF_CASES = build/cases/handoff
+
+handoff-cases:
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)/pin_east $(HANDOFF_CASES)/arc_removed
+	cp -rs $(abspath $(LAYOUT_HANDOFF))/. $(HANDOFF_CASES)/pin_east/
+	cp -rs $(abspath $(LAYOUT_HANDOFF))/. $(HANDOFF_CASES)/arc_removed/
+	rm $(HANDOFF_CASES)/pin_east/acu.lef $(HANDOFF_CASES)/arc_removed/acu_func_ss.lib
+	sed -f tests/cases/handoff_pin_east.sed $(LAYOUT_HANDOFF)/acu.lef > $(HANDOFF_CASES)/pin_east/acu.lef
+	! cmp -s $(LAYOUT_HANDOFF)/acu.lef $(HANDOFF_CASES)/pin_east/acu.lef
+	tclsh tests/cases/handoff_arc_removed.tcl $(LAYOUT_HANDOFF)/acu_func_ss.lib $(HANDOFF_CASES)/arc_removed/acu_func_ss.lib
+	! scripts/check_handoff.sh $(HANDOFF_CASES)/pin_east $(HANDOFF_CASES)/pin_east_check > $(HANDOFF_CASES)/pin_east.log 2>&1
+	grep -E '^FAIL layout (pin_sides|pin_order_west|gds_pins)' $(HANDOFF_CASES)/pin_east.log
+	! scripts/check_handoff.sh $(HANDOFF_CASES)/arc_removed $(HANDOFF_CASES)/arc_removed_check > $(HANDOFF_CASES)/arc_removed.log 2>&1
+	grep '^FAIL func_ss input_checks' $(HANDOFF_CASES)/arc_removed.log
 
 # four-state reset check and its bad input
 xcheck:
