@@ -45,7 +45,7 @@ place-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_RESULTS)/3_place.odb.def IMAGE=$(LAYOUT_RESULTS)/3_place.png \
 	  openroad -exit flow/image.tcl
 
-.PHONY: cts grt route eco finish views handoff clock-report clock-report-cts clock-report-cases route-image
+.PHONY: cts grt route eco finish handoff-views handoff clock-report clock-report-cts clock-report-cases route-image
 cts:
 	$(LAYOUT_STAGE) cts
 
@@ -75,26 +75,44 @@ finish: eco
 	$(LAYOUT_ECO_FLOW) do-gds
 	test -s $(LAYOUT_ECO)/6_final.def -a -s $(LAYOUT_ECO)/6_final.gds
 
-# Liberty views one corner a session, from the constraints without the outside driver
-views:
-	grep -v '^set_driving_cell' $(LAYOUT_ECO)/6_final.sdc > $(LAYOUT_ECO)/6_views.sdc
-	rm -f $(LAYOUT_ECO)/acu_slow.lib $(LAYOUT_ECO)/acu_fast.lib $(LAYOUT_ECO)/acu.lef
-	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
-	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
-	test -s $(LAYOUT_ECO)/acu_slow.lib -a -s $(LAYOUT_ECO)/acu_fast.lib -a -s $(LAYOUT_ECO)/acu.lef
-
+# Hand-off views from the final database alone. Each Liberty view is written in a session with one corner and
+# from constraints without the outside driver, which would be counted into every arc. The shift views leave
+# scan_en free, so that they carry its checks. make handoff then reads the views back.
 LAYOUT_HANDOFF = $(LAYOUT_WORK)/handoff
+HANDOFF_WORK = $(LAYOUT_ECO)/views
+RUN ?= unnamed
+VIEWS = ODB=$(LAYOUT_ECO)/6_final.odb SPEF=$(LAYOUT_ECO)/6_final.spef OUT=$(abspath $(LAYOUT_HANDOFF)) SCAN_EN_FREE=0 \
+  $(LAYPNR) -threads 2 -exit flow/views.tcl
 
-handoff: views
-	mkdir -p $(LAYOUT_HANDOFF)
+handoff-views:
+	rm -rf $(LAYOUT_HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(LAYOUT_HANDOFF)/slice $(HANDOFF_WORK)
 	cp $(LAYOUT_ECO)/6_final.gds $(LAYOUT_HANDOFF)/acu.gds
 	cp $(LAYOUT_ECO)/6_final.def $(LAYOUT_HANDOFF)/acu.def
 	cp $(LAYOUT_ECO)/6_final.v $(LAYOUT_HANDOFF)/acu.v
-	cp $(LAYOUT_ECO)/6_final.spef $(LAYOUT_HANDOFF)/acu.spef
-	cp $(LAYOUT_ECO)/6_final.sdc $(LAYOUT_HANDOFF)/acu.sdc
-	cp $(LAYOUT_ECO)/acu.lef $(LAYOUT_HANDOFF)/acu.lef
-	cp $(LAYOUT_ECO)/acu_slow.lib $(LAYOUT_HANDOFF)/acu_ss.lib
-	cp $(LAYOUT_ECO)/acu_fast.lib $(LAYOUT_HANDOFF)/acu_ff.lib
+	cp $(LAYOUT_ECO)/6_final.spef $(LAYOUT_HANDOFF)/acu_ss.spef
+	cp $(LAYOUT_ECO)/6_final.spef $(LAYOUT_HANDOFF)/acu_ff.spef
+	cp flow/slice.tcl flow/queries.tcl $(LAYOUT_HANDOFF)/slice/
+	ODB=$(LAYOUT_ECO)/6_final.odb OUT=$(abspath $(LAYOUT_HANDOFF)) $(LAYPNR) -threads 2 -exit flow/abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	for mode in func shift; do \
+	  MODE=$$mode CORNERS="slow fast" SDC=constraints/acu_$$mode.sdc $(VIEWS) > $(HANDOFF_WORK)/$${mode}_sdc.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/$${mode}_sdc.log; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' constraints/acu_func.sdc > $(HANDOFF_WORK)/func.sdc
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 1 \[get_ports scan_en\]' constraints/acu_shift.sdc \
+	  > $(HANDOFF_WORK)/shift.sdc
+	! grep -q 'set_case_analysis 1' $(HANDOFF_WORK)/shift.sdc
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNERS=$$corner SDC=$(HANDOFF_WORK)/$$mode.sdc $(VIEWS) > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	scripts/handoff_manifest.sh $(LAYOUT_HANDOFF) $(RUN)
+
+handoff: handoff-views
+	$(MAKE) handoff-check LAYOUT_WORK=$(LAYOUT_WORK)
 
 # insertion delay and skew at each corner, on the tree's estimate and on the final extraction
 CLOCK_REPORT = $(LAYPNR) -exit scripts/clock_report.tcl
