@@ -5,7 +5,8 @@ include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/acu.toml
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff worst-paths handoff-check handoff-cases
+.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff worst-paths handoff-check handoff-cases \
+  floorplan-image bands-image
 
 # the test command of the README
 ci:
@@ -119,6 +120,22 @@ handoff-cases:
 	grep -E '^FAIL layout (pin_sides|pin_order_west|gds_pins)' $(HANDOFF_CASES)/pin_east.log
 	! scripts/check_handoff.sh $(HANDOFF_CASES)/arc_removed $(HANDOFF_CASES)/arc_removed_check > $(HANDOFF_CASES)/arc_removed.log 2>&1
 	grep '^FAIL func_ss input_checks' $(HANDOFF_CASES)/arc_removed.log
+
+# pictures for the documents from the final DEF: the floorplan with the sliced flops coloured by band, and the
+# south bands with their stage columns
+FLOORPLAN_IMAGE = QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) openroad -exit scripts/floorplan_image.tcl
+
+floorplan-image:
+	mkdir -p $(HANDOFF_WORK)
+	rm -f doc/floorplan.png
+	VIEW=floorplan IMAGE=doc/floorplan.png IMAGE_HEIGHT=600 $(FLOORPLAN_IMAGE) > $(HANDOFF_WORK)/floorplan_image.log 2>&1
+	test -s doc/floorplan.png
+
+bands-image:
+	mkdir -p $(HANDOFF_WORK)
+	rm -f doc/bands.png
+	VIEW=bands IMAGE=doc/bands.png IMAGE_WIDTH=1400 $(FLOORPLAN_IMAGE) > $(HANDOFF_WORK)/bands_image.log 2>&1
+	test -s doc/bands.png
 
 # four-state reset check and its bad input
 xcheck:
