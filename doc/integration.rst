@@ -2,107 +2,319 @@
 ACU Integration Notes
 =======================
 
-The ACU is a flat hard macro for one shader cluster, placed once in each cluster. Its request and return links face
-the cluster's load-store path and writeback crossbar on the west edge, and its AHB-Lite slave, fabric clock and scan
-ports are on the north edge. The outline, the macro placement and the exact pin order are given in *ACU
-Specification*, section Floorplan. Port functions and protocols are given in *ACU Interface*.
+The ACU is a flat hard macro, placed once in each shader cluster. Its request and return links face the cluster's
+load-store path and writeback crossbar on the west edge, its AHB-Lite slave, fabric clock and scan ports are on the
+north edge, and its eight SRAMs stand in two columns along the east edge. The die is 100.818 x 150.120 um with the
+core 1.08 um inside it on every side. Port functions and protocols are given in *ACU Interface*, and the design
+behind them in *ACU Specification*.
 
-Pins and edges
-==============
+Each figure below names the run that made it. Run r06 is the whole ``make signoff`` run on commit ca87361, which gave
+SIGNOFF PASS with the project's own checks passing, and r04 is the whole run before it. Figures read from r06's final
+database by ``make handoff``, ``make clock-report`` or the floorplan check are named r06 too. Figures marked (est.)
+rest on the SRAM's typical-only timing model, which the constraints derate by 10% instead of 5%.
 
-=========== ===================================================================== ======
-Edge        Pins                                                                  Layer
-=========== ===================================================================== ======
-west        req_lane_data and ret_lane_data in 32 bit bands, bit 0 at the south,   M4
-            lanes interleaved. The request and return control pins, clk_core and
-            rst_core_n in the central control band.
-north       AHB-Lite, hclk, hresetn, scan_en, scan_in, scan_out, all within the   M5
-            80 um west of the SRAM block
-east, south no pins
-=========== ===================================================================== ======
+Pins
+====
 
-The west pins follow operand bit order, so the cluster's data buses should arrive in the same order to keep the
-lanes' wires parallel. The macro uses every layer from M1 to M9 inside its outline. Chip signals must not be routed
-over it, and chip power connects to its M9 straps only.
+Every signal pin is a 0.024 um wide rectangle that reaches 0.084 um into the die from its edge, on M4 at the west
+edge and on M5 at the north edge. The east and south edges have no pins. The pitches below were measured on r06's
+abstract by the read-back of ``make handoff``.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 7 7 46 30
 
-clk_core runs at 943 ps and hclk at 2 ns, and the two are asynchronous. In scan shift both run at 10 ns. The
-macro's Liberty models include its clock insertion delay. No clock is generated or divided inside the macro.
+   * - Group
+     - Edge
+     - Layer
+     - Order
+     - Span and pitch
+   * - bit bands
+     - west
+     - M4
+     - 32 bands, bit 0 at the south. Band b holds req_lane_data and ret_lane_data of bit b for lane 0, then lane 1
+       and so on to lane 7 (req_lane_data[32l + b], then ret_lane_data[32l + b]).
+     - Each band is 2.97 um tall, and its 16 pins stand at a mean pitch of 0.186 um, in steps of 0.144 and
+       0.192 um on the M4 tracks.
+   * - control
+     - west
+     - M4
+     - Between bit 15 and bit 16, south to north: req_valid, req_ready, req_opcode, req_tag, req_lane_valid,
+       req_lane_addr of lanes 0 to 3, clk_core, rst_core_n, req_lane_addr of lanes 4 to 7, ret_valid, ret_tag,
+       ret_lane_valid, ret_credit.
+     - 125 pins from y = 48.828 to 101.292 um at a mean pitch of 0.423 um.
+   * - north
+     - north
+     - M5
+     - West to east: scan_in and scan_out of chains 0 to 7 in pairs, scan_en, hsel, hwrite, hready, htrans, hsize,
+       haddr, hwdata, hclk, hresetn, hrdata, hreadyout, hresp, scan_in and scan_out of chain 16, then chains 8 to 15
+       in pairs.
+     - 123 pins from x = 0.300 to 78.684 um at a mean pitch of 0.642 um.
 
-rst_core_n may be asserted and released asynchronously. It is synchronized inside. hresetn may be asserted
-asynchronously but must be released on an hclk edge, as AHB-Lite requires, because the fabric logic uses it directly
-and it is timed as an hclk input. Each reset must be held low for at least 32 hclk cycles (64 ns) with both clocks
-running, as derived in *ACU Specification*, section Minimum length. The resets may be applied alone or together, in
-any order.
+Buses run from bit 0 upward within each group. The bands hold the operand bit's flops of every pipeline stage (see
+Slice script), so the cluster's data buses should arrive in the same order to keep each bit's wires short and
+parallel. clk_core and rst_core_n stand within 1 um of the die's middle height.
 
-The return link's receiver must be reset by rst_core_n with the ACU and must keep ret_credit low while rst_core_n is
-low. After the reset it returns one credit for each slot of its buffer, as early as the first cycle after release.
+The abstract blocks M1 to M8 over the whole die, since the macro fills those layers, and leaves M9 open between its
+supply straps. Chip signals must not cross the macro below M9.
 
-Credits
-=======
+Supplies
+========
 
-The receiver must give at least 24 credits and at most 63. Twenty-four credits sustain one beat a cycle when the
-receiver returns each credit within 5 cycles of taking the beat. A slower receiver needs 19 + d credits, where d is
-its delay in cycles, as derived in *ACU Specification*, section Credit loop. A credit beyond 63 is dropped and sets
-STATUS.CREDIT_OVERFLOW, which software can read.
+VDD and VSS enter only over the macro's M9 straps, which are its supply pins. Each net has nine straps 1.0 um wide
+and 10.8 um apart, VDD at x = 6.58 + 10.8k um and VSS at x = 4.58 + 10.8k um (k = 0 to 8, left edges), over the
+core's height (y = 1.04 to 149.08 um). One strap of each net lies over each SRAM column.
 
-Timing at the ports
-===================
+The macro's drop was analysed with each strap fed along its whole length, so the chip's grid must join every strap
+along its length from the Pad layer, through V9, at a pitch of the chip's choosing. Feeding a strap only at its ends
+adds the drop along about 148 squares of M9, which the analysis leaves out. The drop limit of 3% per rail (21 mV at
+0.7 V) is shared between the two levels because their drops add.
 
-The macro is closed with the following budgets at its ports. The chip must meet them on its side.
+====== =============================== ============================== =========================================
+Rail   Macro's drop, r06               Left for the chip of 3%        Deepest point, r06
+====== =============================== ============================== =========================================
+VDD    1.52% (10.6 mV)                 1.48% (10.4 mV)                buffer of bank 6's clock, (73.71, 107.73)
+VSS    2.59% (18.2 mV)                 0.41% (2.8 mV)                 buffer of bank 6's clock, (73.71, 107.46)
+====== =============================== ============================== =========================================
 
-================================ ========== ======================= ===================== ================
-Ports                            Clock      Input delay             Output delay          Inside the macro
-================================ ========== ======================= ===================== ================
-req\_ inputs                     clk_core   380 ps                                        535 ps
-req_ready, ret\_ outputs         clk_core                           470 ps                445 ps
-ret_credit                       clk_core   470 ps                                        445 ps
-rst_core_n                       clk_core   380 ps                                        about 560 ps
-AHB-Lite inputs, hresetn         hclk       1.0 ns                                        960 ps
-AHB-Lite outputs                 hclk                               1.0 ns                960 ps
-every port in scan shift         its clock  2.0 ns                  2.0 ns
-================================ ========== ======================= ===================== ================
+The analysis took each cell's power from the testbench's sustained workload at the typical corner, 107.4 mW in all in
+r06, of which the SRAMs' model draws 67.2 mW, well above the 2.5 mW per SRAM that the specification assumes. The VSS
+share left to the chip is small, so the chip's grid must join the straps densely, and its own drop over the block must
+be analysed with the macro's currents.
 
-Each port is characterized with a BUFx2_ASAP7_75t_R driver and a 5 fF load. req_ready and every ret\_ output come
-from registers, and every req\_ input and ret_credit goes straight to a register. rst_core_n is asynchronous and
-reaches only its synchronizer. It is given a request input's 380 ps budget, bounded by one core period from the pin,
-and has no hold check. scan_en must be held low in functional operation and is buffered inside.
+Clocks
+======
 
-Power
-=====
+clk_core runs at 943 ps and hclk at 2 ns. The two are unrelated, and every path between them is a synchronized
+crossing inside the macro, so the chip needs no timing between them. No clock is generated or divided inside. The
+table gives each clock's insertion from its pin to the registers, the driver at the pin (BUFx2_ASAP7_75t_R)
+included, taken midway between early and late arrival, as the clock report of r06 measured it on the final
+extraction.
 
-VDD and VSS enter over the macro's M9 straps, which are its supply pins. The chip grid must connect to every strap.
-The macro's own static drop is held within 3% of the supply, measured from those straps down to its cells and SRAMs.
-The chip's drop to the straps adds to it, so the chip's IR budget must leave room for both levels. The expected power
-and the drop figures are given in *ACU Specification*, section Power grid and IR drop. Each SRAM is taken at 2.5 mW
-at full read and write rate.
+======== ====== ========================== ============ ========== ==============================================
+Clock    Corner Insertion, registers       Mean         Skew       SRAM clock pins
+======== ====== ========================== ============ ========== ==============================================
+clk_core SS     195.7 to 238.2 ps          211.8 ps     42.4 ps    192.0 to 204.0 ps
+clk_core FF     109.0 to 138.1 ps          121.0 ps     29.2 ps    111.9 to 125.1 ps
+hclk     SS     146.5 to 151.7 ps          148.6 ps     5.1 ps
+hclk     FF     84.9 to 90.0 ps            88.0 ps      5.1 ps
+======== ====== ========================== ============ ========== ==============================================
 
-Views handed over
-=================
+The Liberty views carry the insertion as clock tree path arcs on each clock pin. The port budgets count from the
+registers' mean arrival, so the chip's tree must reach the macro's clk_core pin earlier than the chip's own
+registers by the mean insertion. Counted from the pin instead, each output loses the insertion from its budget. The
+read-back's timing run by hand that way on r06's SS view found req_ready 27.3 ps and ret_valid 7.9 ps short of their
+470 ps budget, while the inputs gained as much. In scan shift both clocks run at 10 ns.
 
-The repository's Makefile builds every view from a clean checkout.
+Resets
+======
 
-============================ ====================================================================================
-View                         Content
-============================ ====================================================================================
-GDS                          the full layout, standard cells and SRAMs merged
-LEF                          the abstract with pins, obstructions on M1 to M9 and the M9 supply straps
-Liberty at SS                timing at 0.63 V and 100 C, setup views
-Liberty at FF                timing at the fast corner, hold views
-netlist                      the scan-inserted netlist, with the 17 chains stitched
-SPEF                         parasitics of the routed macro
-SDC                          constraints for the func and shift modes, by clock and interface
-slice script                 the script that places the sliced flops of each operand bit in their bands
-============================ ====================================================================================
+rst_core_n resets the core and may be asserted and released asynchronously. It acts in the core from the third
+clk_core edge after it falls (the fourth if its synchronizer resolves late), and the core runs again from the fourth
+clk_core edge after it rises. hresetn resets the fabric logic. It may be asserted asynchronously but must be released
+on an hclk edge, as AHB-Lite requires, because the fabric logic uses it as a synchronous reset timed as an hclk input.
 
-The SRAM's own timing view is typical only, so every SRAM path in the Liberty models rests on a derated estimate (see
-*ACU Specification*, section Stage budget).
+Each reset must be held low for at least 32 hclk cycles (64 ns) while both clocks run. This covers the longer of the
+two round trips across the clock boundary four times, as derived in *ACU Specification*, section Minimum length. The
+resets may be applied alone or together, in any order, and the outcome of each is given in *ACU Interface*, section
+Resets. The return link's receiver must be reset by rst_core_n with the macro and must keep ret_credit low while
+rst_core_n is low. After the reset it returns one credit for each slot of its buffer, as early as the first cycle
+after release. After hresetn, software must set CTRL.ENABLE again before any beat is accepted.
+
+Port budgets
+============
+
+The macro is closed with the budgets below at its ports, and the chip must meet them on its side. Each counts from
+the mean clock arrival at the macro's registers. Each port is characterized with a BUFx2_ASAP7_75t_R driver and a
+5 fF load.
+
+========================= ======== =========== ============ ================ ======================================
+Ports                     Clock    Input delay Output delay Inside the macro Margin at SS, r06
+========================= ======== =========== ============ ================ ======================================
+req\_ inputs              clk_core 380 ps                   535 ps           114.6 ps (req_valid)
+ret_credit                clk_core 470 ps                   445 ps           223.9 ps
+req_ready                 clk_core             470 ps       445 ps           152.0 ps
+ret\_ outputs             clk_core             470 ps       445 ps           171.4 ps (ret_valid)
+rst_core_n                clk_core 380 ps                   about 560 ps     not judged (asynchronous)
+AHB-Lite inputs, hresetn  hclk     1.0 ns                   960 ps
+AHB-Lite outputs          hclk                 1.0 ns       960 ps
+every port in scan shift  its own  2.0 ns      2.0 ns
+========================= ======== =========== ============ ================ ======================================
+
+The margins are the read-back's (``make handoff``) on r06's views. It places one macro in a chip, drives every input
+with BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view at 943 ps with 28 ps of
+setup uncertainty. Because the budgets count from the registers' mean arrival, which the view gives only as a range
+(179.3 to 243.9 ps at SS, driver included), each margin takes the worse end: the late end for inputs and the early end
+for outputs. The margins are therefore lower bounds. req_ready and every ret\_ output come from registers, and every
+req\_ input and ret_credit goes straight to a register or through the admission logic. rst_core_n reaches only its
+synchronizer and has no hold check.
+
+Inside the macro, sign-off in r06 measured 47.5 ps of setup slack at SS and 7.3 ps of hold slack at FF in functional
+mode, and 7.21 ns and 7.3 ps in shift. Flat timing of the macro inside a chip, from acu.v and the SPEF, was not run.
 
 Scan
 ====
 
-The macro has 16 scan chains on clk_core and one on hclk, stitched by placement, with their lengths in the
-scan-inserted netlist. scan_en selects shift and enables every clock gate. Every scan flop has only an inverting
-output, so each chain inverts once per flop, which the chip's test patterns must follow.
+The macro has 17 scan chains of SDFHx1 flops, 9,022 flops in all, stitched by placement. Chains 0 to 15 are clocked
+by clk_core and hold 554 or 555 flops each, and chain 16 is clocked by hclk and holds 145 (r06, floorplan check on the
+final DEF). A load therefore takes 555 shift cycles, 5.55 us at 100 MHz. Every scan flop has only an inverting output,
+so a bit arrives at scan_out inverted once for each flop that it passed.
+
+scan_en high selects shift in every scan flop and drives the test enable of every one of the 58 clock gates, so that
+each gate passes its clock for the whole of shift whatever its functional enable. scan_en must be low in functional
+operation. Sign-off holds scan_en constant in both modes (0 in func, 1 in shift) and times shift with both clocks at
+10 ns. The switch of scan_en between shift and capture is not signed off. Freed and timed as a clk_core input with the
+request budget (380 ps at 943 ps, 0 ps at least), it met setup with 53.0 ps to spare at SS (worst at the R3 clock
+gate) and hold with 27.2 ps at FF, in the constraints session of ``make handoff`` on r06's database. A tester that
+changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has ample margin. The shift
+Liberty views leave scan_en free, so that they carry its checks against both clocks.
+
+Views
+=====
+
+``make handoff`` builds every view from the final database into ``build/flow/handoff``, with a MANIFEST.rst that
+names the run (make variable RUN) and the commit, and adds "with uncommitted changes" when the checkout had any.
+
+==================== =================================================================================================
+File                 Content and assumptions
+==================== =================================================================================================
+acu.gds              The layout merged with the kit's standard cells. The eight SRAM instances refer to the cell
+                     fakeregfile_128x64, which is empty because the kit gives that SRAM no layout. The chip's merge
+                     must supply it by name.
+acu.lef              The abstract: size of the die, every signal pin on its edge and layer, VDD and VSS on the M9
+                     straps, obstructions over the die on M1 to M8 and the threshold implant layers.
+acu_func_ss.lib,     Functional mode (scan_en held at 0) at SS (0.63 V, 100 C) and FF, from the final extraction with
+acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a session with one corner loaded, from
+                     constraints without the outside driver, which would be counted into every arc. Arcs that pass
+                     an SRAM, and the minimum period (905 ps for clk_core at SS), rest on the typical-only SRAM model
+                     (est.).
+acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
+acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
+                     functional views have no arc on scan_en.
+acu.v                The scan-inserted netlist, without fill, tap and decap cells.
+acu_lvs.v            The same netlist with every cell, fill, tap and decap cells included, and VDD and VSS on each,
+                     for the chip's LVS.
+acu_ss.spef,         One extraction of the final routing. The kit has one set of RC rules, so both files are the
+acu_ff.spef          same and are named for the corner whose Liberty view they go with.
+acu_func.sdc,        The constraints of each mode as the final netlist is timed, with the port budgets referred to one
+acu_shift.sdc        register clock pin near the mean arrival. One file serves both corners. Sign-off picks that pin
+                     at each corner on its own, so the pin may differ from sign-off's.
+acu.def              The final DEF, which sign-off reads.
+slice/               The slice script and the queries that it sources (see Slice script).
+==================== =================================================================================================
+
+``make handoff`` then reads the views back as the chip's team will: the abstract with the GDS in KLayout (every port
+a pin, names, layers, edges and order as the floorplan places them, the abstract's size equal to the die, each pin and
+strap present in the GDS, nothing on M9 beyond the straps) and each Liberty view in OpenSTA (every port, both clocks, a
+setup or hold arc at each input and a clock-to-output arc at each output, and the margins above). It prints a PASS or
+FAIL line for each item and fails on any miss, a missing file or a line that it cannot read. htrans[0], which no
+register reads, has no arc in any view, and scan_en has none in the functional views. ``make handoff-cases`` shows the
+read-back fail on a pin moved to the east edge of the abstract and on a request input whose checks were taken out of
+the SS view.
+
+Slice script
+============
+
+The flops of the sorter, scan tree, bank pipelines and return stage stand in one band per operand bit, in bit order,
+and are fixed before the rest of the logic is placed. ``slice/slice.tcl`` places them, and ``slice/queries.tcl`` holds
+the queries that it and the floorplan check share.
+
+Running it
+----------
+
+The script runs once in the block's flow, between the floorplan and global placement, where the flow sources it as
+PRE_GLOBAL_PLACE_SKIP_IO_TCL in the session that holds the floorplanned database. By then the rows exist, the SRAMs
+are placed and fixed, the pins are placed and the power grid is built, and the script needs all four. The standard
+cells are not yet placed, so every site outside the taps and the via stack columns is free. The script sources
+``queries.tcl`` from its own folder, so the two files must stay side by side. By hand, in the router that wrote the
+database::
+
+    read_db 2_floorplan.odb
+    source slice/slice.tcl
+
+On r06's floorplanned database this printed "18 via stack columns kept clear" and "6272 flops fixed in 32 bands".
+The script stops with an error when a register pattern matches no flop, a register does not hold all 32 bits equally
+often, a stage has no column or a band has no room. On a placed database the flops are already locked, and it stops
+at the first of them (ODB-0360), so a placed database is examined with the check below instead.
+
+What it finds
+-------------
+
+Synthesis flattens every packed register to one index with the operand bit last, so a flop's bit is its index modulo
+32. The script takes every flop (DFF, SDF or ASYNC_DFF master) whose name matches one of the patterns below, with the
+stage read from the register's name.
+
+============================================== ============== ====================================================
+Pattern                                        Stages         Flops per bit
+============================================== ============== ====================================================
+u_request.i_data                               I              8
+u_sorter.s1_data to s3_data                    S1 to S3       24
+u_scan.c1_incl to c3_incl                      C1 to C3       24
+u_dispatch.d_incl                              D              8
+g_bank[n].u_bank.b0_operand, b1_operand,       B0 to B3       80 (10 for each of the 8 banks)
+b2_new, b2_old, b3_new
+u_return.dl0_prefix to dl3_prefix              delay line     28 (positions 1 to 7)
+u_return.r1_old, r2_result, r3_data            R1 to R3       24
+============================================== ============== ====================================================
+
+On r06's final database that gives 196 flops for each bit and 6,272 in all, out of 9,022 flops.
+
+Bands
+-----
+
+The core's 548 rows are shared out as follows. The control band gets the share of the rows that the other flops
+have among all flops, held between 10% and 40%, and each bit gets an equal whole number of the remaining rows. Bits
+0 to 15 stand at the south, then the control band, then bits 16 to 31. On r06 each bit has 11 rows (2.97 um), bit 0
+from y = 1.08 um, and the control band has 196 rows, from y = 48.60 to 101.52 um. The west pins of each bit lie
+inside its band.
+
+Across a band, each stage has a column at a fixed fraction of the width from the core's west edge to 2 um short of
+the SRAM block (x = 77.0 um), in pipeline order from west to east, with the return stages running back west: R3 shares
+the column of I near the west edge, where ret_lane_data leaves. Each flop takes the free site nearest its column in any
+row of its own band, keeping two sites clear of every via stack that feeds the M9 straps, and is set LOCKED. Placement
+then fills the rest of the band around the fixed flops. ``doc/bands.png`` (``make bands-image``) shows bands 0 to 5 of
+r06 with each stage's column labelled, and ``doc/floorplan.png`` (``make floorplan-image``) the whole block, both
+from the final DEF.
+
+Checking the final database
+---------------------------
+
+``scripts/check_floorplan.tcl`` runs on the final DEF in every ``make signoff``. It computes the bands again with the
+same queries, finds every sliced flop, and fails unless each lies inside the rows of its own band, is fixed, and all
+32 bits are present. On r06 it reported 6,272 sliced flops, none outside its band or unfixed. ``make
+check-floorplan-cases`` shows it fail on a database in which one flop of bit 5 was moved into the control band.
+
+Known limits
+============
+
+* The SRAM has only a typical timing view, so every figure that passes an SRAM is an estimate, and the kit gives it
+  no layout, so the GDS holds an empty cell in its place. The chip's DRC and LVS of the SRAM area need the real
+  macro.
+* The Liberty area (10,014 um\ :sup:`2`) is the cells' area, not the die's (15,135 um\ :sup:`2`). Take the size from
+  the abstract.
+* The switch of scan_en is timed above only outside sign-off, which holds scan_en in both modes.
+* The SPEF files come from one RC corner, the kit's only one.
+* The constraints refer the port budgets to one register for both corners, where sign-off picks one at each corner.
+* M8 carries straps only over the SRAMs. Across the core the rails reach the M9 straps through stacked vias, and this
+  stays listed as an open item of the project.
+* ret_tag and ret_lane_data carry no reset and have meaning only while ret_valid is high.
+
+Rebuilding the views
+====================
+
+From a clean checkout with the installed tools, ``make signoff`` rebuilds synthesis, layout, the ECO and every view,
+then runs sign-off and the project's checks, the read-back among them. On an existing final database:
+
+========================== ============================================================================================
+Target                     Result
+========================== ============================================================================================
+make handoff RUN=NAME      every view, the slice script and MANIFEST.rst in build/flow/handoff, then the read-back
+make handoff-check         the read-back alone
+make handoff-cases         the read-back on its two bad inputs, which must fail
+make floorplan-image       doc/floorplan.png from the final DEF
+make bands-image           doc/bands.png from the final DEF
+make clock-report          the insertion and skew figures above, at SS and FF
+========================== ============================================================================================
+
+LAYOUT_WORK moves the whole tree (default build/flow), so that a copy of a final database can be handed off without
+touching the original.
