@@ -4,3 +4,4 @@ r02-place,97f032f,placement,9.1,0,6.1,0,,9309,slow corner ideal clocks placement
 r03-route,24630e0+6cdb4cb,sign-off,32.9,0,7.1,3,18,7792,make signoff; setup SS hold FF from sign-off; 3 gcell edges over adjusted capacity by one track with free tracks; drc 18 M6.W.2 markers fixed after the run; 54751 placed cells 69.2%
 r04-signoff,0312b63,sign-off,47.5,0,7.3,3,0,7813,make signoff; every check but record passes (gatesim and drc failed only on stale pending rows); drop 2.59%; 55130 placed cells 69.3%; SLVT 10.9%
 r05-record,81c3c5b,sign-off,see r04,,,,0,,signoff run --record on r04's layout: 28 checks pass; record failed only on its stale pending row, since removed
+r06-signoff,ca87361,sign-off,47.5,0,7.3,3,0,7813,make signoff: SIGNOFF PASS and every own check; layout identical to r04; bench checks read uncommitted testbench edits so not a clean run of one commit
