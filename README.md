@@ -7,56 +7,60 @@ in eight SRAM banks (2,048 words), and returns every lane's fetched value in lan
 link. AHB-Lite on a separate fabric clock holds the mode registers, event counters and a window for
 initializing words. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the final layout: SRAM columns, sliced flops coloured by bit band, pin edges](doc/floorplan.png)
 
 ## Targets and measured results
 
-Figures come from the whole sign-off run r04 (`make signoff` on commit 0312b63's scripts, bench of
-commit 1e89b0c, RTL of commit 75a46e6) unless the row names another run; `runs/` holds the table
-and a record of each run. The picture above is r04's routed layout.
+Figures come from the whole sign-off run r06 (`make signoff` on commit ca87361; its layout is identical
+to r04's) unless the row names another run; `runs/` holds the table and a record of each run. The
+picture above is r06's final layout, drawn by `make floorplan-image`: the SRAM columns at the east edge,
+the sliced flops coloured by bit band, and the pin edges.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +47.5 ps slack | r04 sign-off |
-| hold at FF (and SS, TT) | 10 ps uncertainty | +7.3 ps slack | r04 sign-off |
-| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; 85 crossings, each with its scheme | r04 sign-off |
-| scan shift mode | both clocks 10 ns | setup and hold met; 17 chains shift a pattern in simulation | r04 |
-| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | sdc and slack pass | r04 sign-off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +47.5 ps slack | r06 sign-off |
+| hold at FF (and SS, TT) | 10 ps uncertainty | +7.3 ps slack | r06 sign-off |
+| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; 85 crossings, each with its scheme | r06 sign-off |
+| scan shift mode | both clocks 10 ns | setup and hold met; 17 chains shift a pattern in simulation | r06 |
+| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | sdc and slack pass | r06 sign-off |
 | request to return latency, no bank contention | at most 18 cycles | 14 cycles | bench, every run |
 | sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | bench test=workload |
 | outline | 1.5 times as tall as wide, 56% start | core 98.658 x 147.960 um (14,597 um2), aspect 1.4997, 56.0%; die 100.818 x 150.120 um | r02, frozen |
-| placed cells | about 52,000 (estimate) | 55,130 placed (41,235 at synthesis), 69.3% | r04 |
-| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check passes | r04 |
-| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | r04 |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps, M8 only over the SRAMs (open) | r04 |
-| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.52% VDD, 2.59% VSS | r04 sign-off |
-| SLVT share | at most 28% of cells | 10.9% | r04 |
-| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains, 58 clock gates | r04 |
-| clock tree | built, within sign-off's bars | 212 ps insertion at SS, skew 44 ps, port skew 26 ps (bar 47 ps), slew 19 ps | r04 sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules, LVS and routing pass | r04 sign-off |
-| function | bench, coverage, mutants, gate simulation | 11 runs pass; 99.3% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants; 88 of 88 gate runs | r04 sign-off |
-| power | | 107.4 mW on test=workload at TT, about 67 mW of it the SRAMs | r04 sign-off |
+| placed cells | about 52,000 (estimate) | 55,130 placed (41,235 at synthesis), 69.3% | r06 |
+| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check passes | r06 |
+| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | r06 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps, M8 only over the SRAMs (open) | r06 |
+| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.52% VDD, 2.59% VSS | r06 sign-off |
+| SLVT share | at most 28% of cells | 10.9% | r06 |
+| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains, 58 clock gates | r06 |
+| clock tree | built, within sign-off's bars | 212 ps insertion at SS, skew 44 ps, port skew 26 ps (bar 47 ps), slew 19 ps | r06 sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules, LVS and routing pass | r06 sign-off |
+| function | bench, coverage, mutants, gate simulation | 11 runs pass; 99.3% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants; 88 of 88 gate runs | r06 sign-off |
+| power | | 107.4 mW on test=workload at TT, about 67 mW of it the SRAMs | r06 sign-off |
 
 ## Status
 
-The sign-off command's checks all pass on r04's layout: a whole run with --record (r05, on the same
-layout and sources) passed 28 checks, and its only failure was the open-item row for record itself,
-which that run's figures in `runs/signoff.csv` made stale and which is now removed. No whole run has
-yet printed SIGNOFF PASS, so the design is **not yet signed off**; the next `make signoff` is expected
-to. One item of the project's own stays open in `signoff/pending`:
+Run r06 (`make signoff` on commit ca87361) printed **SIGNOFF PASS**, and the project's own checks after
+it passed: outline and utilization, SLVT share, pin sides and order, every sliced flop in its band,
+clock insertion and skew at SS and FF, the scan shift through all 17 chains and the four-state reset.
+r06 is not yet the closing run: its bench, coverage, mutants, gate simulation and power checks read a
+working tree with uncommitted testbench edits, so it is not a run of one commit. The closing run is a
+whole `make signoff` from a clean checkout of one commit, after the open work below.
 
-- M8 straps run only over the SRAMs. Across the core the grid builder kept the rails' via stacks to M9
-  clear of every M8 strap and left the rails under them unconnected (PDN-0179), see run r02. The rails
-  reach the M9 straps directly, and the drop is 2.59% against the 3% limit.
+Open:
+
+- M8 straps run only over the SRAMs (`signoff/pending`, m8_straps). Across the core the grid builder
+  kept the rails' via stacks to M9 clear of every M8 strap and left the rails under them unconnected
+  (PDN-0179), see run r02. The rails reach the M9 straps directly, and the drop is 2.59% against the 3%
+  limit.
+- Four mutants survive (bit 21 of the LANES counter, which needs 2^21 events; the SRAM write clock
+  inverted; B3 left out of a bank's busy; a window read forced to write its row back). None has yet a
+  test that kills it or a proof that the ports can't see it.
+- The bench does not cover counter wrap, hready held low by another slave, or synchronizers that
+  resolve one edge late. ret_tag and ret_lane_data carry no reset and are qualified by ret_valid.
 
 The RTL is frozen at commit 75a46e6. Since then an RTL change needs a reason from a report, a review
 or a failing test. The outline that the 56% starting utilization gives is frozen with it.
-
-Known weaknesses: four mutants survive (bit 21 of the LANES counter, which needs 2^21 events; the SRAM
-write clock inverted; B3 left out of a bank's busy; a window read forced to write its row back), each
-judged to change nothing at the ports but not proved so. The bench does not cover counter wrap, hready
-held low by another slave, synchronizers that resolve one edge late, or the workload, credit and reset
-runs below eight banks. ret_tag and ret_lane_data carry no reset and are qualified by ret_valid.
 
 ## Building and testing
 
@@ -64,11 +68,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/acu.toml --only lock,design,bench,mutants`, the testbench at 4 to 7 banks,
-synthesis, the flow through placement with its checks, equivalence of the placed netlist with the RTL,
-`signoff run --early` on the placed DEF, and the floorplan and scan check with its bad inputs. Other
+It runs `signoff run signoff/acu.toml --only lock,design,bench,coverage,mutants` (the testbench's
+runs, line and branch coverage, and the mutants), the testbench at 4 to 7 banks, the four-state reset
+check and its bad input, synthesis, the flow through placement with its checks, equivalence of the
+placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check with
+its bad inputs, and the scan shift through the placed netlist with its bad inputs. Other
 targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
-outside CI; they need the Debian package rumur), `make layout` (the whole layout and hand-off views) and
+outside CI; they need the Debian package rumur), `make layout` (the whole layout), `make handoff RUN=NAME` (the hand-off views
+of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command and the project's own
 checks).
 
