@@ -491,6 +491,15 @@ names a packed two-dimensional register with one flattened index (r1_old[69] is 
 script finds the flops by name and takes the bit as the index modulo 32. The placed database must show every such
 flop inside its own band.
 
+The bands of the final layout (r06) follow these estimates except for the control band, which took 196 rows (48.60
+to 101.52 um) because 6,272 of the 9,022 flops are sliced, and each bit kept its 11 rows. The figure below shows bands 0
+to 5 of r06 from the west edge to the SRAM block, drawn by ``make bands-image``. The sliced flops are coloured by bit,
+and the label under each column names the stages whose flops stand there. The return stages share the columns of I
+and of the bank stages.
+
+.. image:: bands.png
+   :alt: bit bands 0 to 5 of the final layout, sliced flops coloured by bit
+
 Pins
 ----
 
@@ -498,13 +507,15 @@ Pins
 Edge             Pins, in order
 ================ ============================================================================================
 west, bit bands  In the band of bit b, south to north: req_lane_data and ret_lane_data of lane 0, then lane 1,
-                 and so on to lane 7 (16 pins at 0.192 um, on M4).
+                 and so on to lane 7 (16 pins spread evenly over the band's 2.97 um, 0.186 um apart, on M4).
 west, control    South to north: req_valid, req_ready, req_opcode, req_tag, req_lane_valid, req_lane_addr of
-                 lanes 0 to 3, clk_core, rst_core_n, req_lane_addr of lanes 4 to 7, ret_valid, ret_tag,
-                 ret_lane_valid, ret_credit (125 pins at 0.384 um, on M4).
-north            West to east, within the 80 um west of the SRAM block: scan_en, scan_in, scan_out, hclk,
-                 hresetn, hsel, htrans, hwrite, hsize, hready, haddr, hwdata, hrdata, hreadyout, hresp (123
-                 pins, on M5). The fabric logic sits under them.
+                 lanes 0 to 3, clk_core, rst_core_n, req_lane_addr of lanes 4 to 7, ret_valid, ret_credit,
+                 ret_tag, ret_lane_valid (125 pins spread evenly over the control band, 0.423 um apart on r06,
+                 on M4).
+north            West to east, spread evenly over the 79 um west of the SRAM block (0.642 um apart, on M5):
+                 scan_in and scan_out of chains 0 to 7 in pairs, scan_en, hsel, hwrite, hready, htrans, hsize,
+                 haddr, hwdata, hclk, hresetn, hrdata, hreadyout, hresp, scan_in and scan_out of chain 16
+                 (the hclk chain), then of chains 8 to 15 (123 pins). The fabric logic sits under them.
 east, south      none
 ================ ============================================================================================
 
