@@ -59,6 +59,8 @@ layout: handoff clock-report route-image
 # corner, the four-state reset check and the scan shift through the final netlist. The checks all run, and the
 # target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/acu
+# --record renews runs/signoff.csv from the run's figures
+SIGNOFF_FLAGS ?=
 FINAL_DEF = $(LAYOUT_HANDOFF)/acu.def
 
 signoff:
@@ -68,7 +70,7 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) handoff-views route-image
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	DEF=$(FINAL_DEF) CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) $(FLOORPLAN_CHECK) \
 	  > $(LAYOUT_WORK)/final_floorplan_check.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|floorplan)' $(LAYOUT_WORK)/final_floorplan_check.log; \
