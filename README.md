@@ -30,13 +30,13 @@ the sliced flops coloured by bit band, and the pin edges.
 | pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check passes | r06 |
 | slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | r06 |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps, M8 only over the SRAMs (open) | r06 |
-| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.52% VDD, 2.59% VSS (estimate: SRAM current from its Liberty power, about 5.9 mW each, above the 2.5 mW assumed) | r06 sign-off |
+| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.52% VDD, 2.59% VSS (estimate: SRAM current from its Liberty power on the workload, 5.9 mW each in the instance report, above the 2.5 mW assumed) | r06 sign-off |
 | SLVT share | at most 28% of cells | 10.9% | r06 |
 | scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains, 58 clock gates | r06 |
 | clock tree | built, within sign-off's bars | 212 ps insertion at SS, skew 44 ps, port skew 26 ps (bar 47 ps), slew 19 ps | r06 sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules, LVS and routing pass | r06 sign-off |
 | function | bench, coverage, mutants, gate simulation | 11 runs pass; 99.3% lines, 99.1% branches; 27 of 30 and 19 of 20 mutants; 88 of 88 gate runs | r06 sign-off |
-| power | | 107.4 mW on test=workload at TT, about 67 mW of it the SRAMs (estimate: SRAM power from its Liberty) | r06 sign-off |
+| power | | 107.4 mW on test=workload at TT, 67.2 mW of it reported as macro power (estimate: SRAM power from its Liberty) | r06 sign-off |
 
 ## Status
 
