@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # power grid
 export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_straps.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/slice.tcl

@@ -17,8 +17,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # memories: M5 straps on the M4 supply pins, M8 straps across them up to M9
-# M8 stays off the cell rows. The grid generator keeps every rail stack about 0.5 um from any M8 strap, of
-# either net and at any strap width, so each strap across the rows would leave a band of rails floating.
+# The M8 straps over the cell rows come after pdngen (flow/pdn_straps.tcl), since the grid generator drops
+# every rail stack within about 0.5 um of an M8 strap of either net.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid memory -layer M8 -width 1.0 -spacing 1.0 -pitch 5.4 -offset 1.0
