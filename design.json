@@ -45,6 +45,7 @@
   "bench": {
     "top": "acu_tb",
     "files": [
+      "model/acu_sync_model.sv",
       "model/acu_model.sv",
       "tb/acu_tb.sv"
     ],
@@ -56,12 +57,16 @@
       "+test=random +seed=2 +credits=12",
       "+test=random +seed=3 +credits=40",
       "+test=hot_rows",
-      "+test=credits",
-      "+test=ahb",
+      "+test=credits +sync_late",
+      "+test=ahb +sync_late",
       "+test=resets +reset=core",
       "+test=resets +reset=fabric",
-      "+test=resets +reset=both",
-      "+test=review"
+      "+test=resets +reset=both +sync_late",
+      "+test=review",
+      "+test=counters"
+    ],
+    "defines": [
+      "ACU_SYNC_MODEL"
     ],
     "timescale": "1ns/1ps"
   },

@@ -400,7 +400,7 @@ package acu_model_pkg;
       clear_lower[counter] = -(longint'(1) << 40);
     endfunction
 
-    // a read returns the value at one edge between the address phase and the response
+    // a read returns the value at one edge between the address phase and the response, modulo 2^32
     function logic counter_matches(int counter, longint lower_at_start, logic [31:0] value);
       longint low;
       longint high;
@@ -408,7 +408,8 @@ package acu_model_pkg;
       low = lower_at_start - clear_upper[counter];
       high = count_upper[counter] - clear_lower[counter];
       if (low < 0) low = 0;
-      return longint'(value) >= low && longint'(value) <= high;
+      if (high - low >= (longint'(1) << 32)) return 1'b1;
+      return ((longint'(value) - low) & 64'hFFFF_FFFF) <= high - low;
     endfunction
 
     function string counter_range(int counter, longint lower_at_start);

@@ -45,8 +45,10 @@ module acu_tb;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
 
-  // a single slave on the bus sees its own hreadyout as hready
-  assign hready = hreadyout;
+  // the bus gives hready from the slave that holds the data phase, the ACU or another slave
+  logic other_owner = 1'b0;
+  logic other_ready = 1'b1;
+  assign hready = other_owner ? other_ready : hreadyout;
 
   acu dut (.*);
 
@@ -106,6 +108,7 @@ module acu_tb;
     realtime end_time;
     logic error_first;
     logic check_status;
+    int waits;
     int beats_at_start;
     logic busy_at_start;
   endclass
@@ -124,6 +127,7 @@ module acu_tb;
   logic [7:0] sample_ret_lane_valid;
   logic [255:0] sample_ret_lane_data;
   logic sample_hreadyout = 1'b1;
+  logic sample_hready = 1'b1;
   logic sample_hresp = 1'b0;
   logic [31:0] sample_hrdata = '0;
 
@@ -206,6 +210,9 @@ module acu_tb;
   logic failed = 1'b0;
   logic trace = 1'b0;
 
+  // synchronizers in the design that may resolve one edge late
+  logic sync_late = 1'b0;
+
   function automatic void fail(string message);
     if (failed) return;
     failed = 1'b1;
@@ -276,6 +283,7 @@ module acu_tb;
     forever begin
       #(core_low_ps * 1ps) clk_core = 1'b1;
       #(core_high_ps * 1ps) clk_core = 1'b0;
+      sample_core();
     end
   end
 
@@ -285,11 +293,13 @@ module acu_tb;
     forever begin
       #1ns hclk = 1'b1;
       #1ns hclk = 1'b0;
+      sample_fabric();
     end
   end
 
-  // sampling half a cycle before each edge
-  always @(negedge clk_core) begin
+  // Ports are sampled half a cycle before each edge, from the clock's own process, because the simulator was
+  // seen to skip an always @(negedge hclk) block in a time step in which rst_core_n fell as well.
+  function automatic void sample_core();
     sample_req_valid = req_valid;
     sample_req_ready = req_ready;
     sample_ret_valid = ret_valid;
@@ -302,13 +312,14 @@ module acu_tb;
     sample_ret_tag = ret_tag;
     sample_ret_lane_valid = ret_lane_valid;
     sample_ret_lane_data = ret_lane_data;
-  end
+  endfunction
 
-  always @(negedge hclk) begin
+  function automatic void sample_fabric();
     sample_hreadyout = hreadyout;
+    sample_hready = hready;
     sample_hresp = hresp;
     sample_hrdata = hrdata;
-  end
+  endfunction
 
   // core edge: returns, acceptance, timing, credits
   always @(posedge clk_core) begin
@@ -695,6 +706,7 @@ module acu_tb;
     @(posedge clk_core);
     #(150ps + random_below(core_high_ps - 150) * 1ps);
     rst_core_n = 1'b0;
+    if (trace) note("rst_core_n falls");
     req_valid = 1'b0;
     ret_credit = 1'b0;
     offer_queue.delete();
@@ -717,6 +729,7 @@ module acu_tb;
   task automatic fabric_reset_assert();
     while ($realtime - hclk_rise_time < 300ps || $realtime - hclk_rise_time > 1700ps) #50ps;
     hresetn = 1'b0;
+    if (trace) note("hresetn falls");
     fabric_reset_active = 1'b1;
     fabric_reset_fall_cycle = core_cycle;
     fabric_reset_fall_time = $realtime;
@@ -781,6 +794,21 @@ module acu_tb;
     if (ahb_data != null) begin
       if (ahb_data.write) hwdata = ahb_data.wdata;
     end
+
+    // the other slave's data phase, stretched by its wait states
+    other_owner = 1'b0;
+    other_ready = 1'b1;
+    if (ahb_data != null) begin
+      if (other_slave(ahb_data)) begin
+        other_owner = 1'b1;
+        if (ahb_wait < ahb_data.waits) other_ready = 1'b0;
+      end
+    end
+  endfunction
+
+  // a transfer on the bus for a slave other than the ACU
+  function automatic logic other_slave(ahb_txn txn);
+    return !txn.select && txn.trans[1];
   endfunction
 
   function automatic void cut_txn(ahb_txn txn);
@@ -799,7 +827,7 @@ module acu_tb;
   function automatic void ahb_edge();
     if (!hresetn) begin
       if (hclk_cycle > 1 && realtime'($realtime - fabric_reset_fall_time) > 2.5ns && sample_hreadyout !== 1'b1)
-        fail("hreadyout low during hresetn");
+        fail($sformatf("hreadyout low during hresetn, which fell at %0t", fabric_reset_fall_time));
       if (ahb_data != null) cut_txn(ahb_data);
       if (ahb_address != null) cut_txn(ahb_address);
       ahb_data = null;
@@ -809,7 +837,12 @@ module acu_tb;
       ahb_wait = 0;
       return;
     end
-    if (sample_hreadyout) begin
+    if (ahb_data != null && other_slave(ahb_data)) begin
+      // the ACU answers a cycle with hsel low with a zero-wait OKAY, however long the other slave waits
+      if (sample_hreadyout !== 1'b1 || sample_hresp !== 1'b0)
+        fail($sformatf("hreadyout %0b hresp %0b while another slave holds the data phase", sample_hreadyout, sample_hresp));
+    end
+    if (sample_hready) begin
       if (ahb_data != null) begin
         if (sample_hresp && !ahb_data.error_first) fail($sformatf("ERROR response of one cycle at %03h", ahb_data.addr));
         ahb_data.error = sample_hresp;
@@ -825,6 +858,8 @@ module acu_tb;
         ahb_address = null;
         ahb_start(ahb_data);
       end
+    end else if (ahb_data != null && other_slave(ahb_data)) begin
+      ahb_wait++;
     end else begin
       if (ahb_data == null) fail("hreadyout low with no transfer in its data phase");
       ahb_wait++;
@@ -922,6 +957,11 @@ module acu_tb;
       if (txn.write && txn.select && txn.trans[1] && (txn.addr == REG_STATUS || txn.addr == REG_COUNTER_CLEAR)) begin
         if (hclk_cycle != txn.start_hclk + 2)
           fail($sformatf("write of %03h took %0d cycles, expected 2", txn.addr, hclk_cycle - txn.start_hclk));
+      end
+      else if (other_slave(txn)) begin
+        if (hclk_cycle != txn.start_hclk + 1 + txn.waits)
+          fail($sformatf("transfer to another slave took %0d cycles, expected %0d", hclk_cycle - txn.start_hclk,
+                         1 + txn.waits));
       end
       else if (hclk_cycle != txn.start_hclk + 1) begin
         fail($sformatf("fabric transfer at %03h had wait states", txn.addr));
@@ -1050,12 +1090,12 @@ module acu_tb;
   endfunction
 
   // a data phase shows IDLE as the synchronizer's first flop took it one or two hclk edges before the address
-  // phase, and the core's flag follows the pipeline one clk_core cycle late
+  // phase (three when it resolves late), and the core's flag follows the pipeline one clk_core cycle late
   function automatic void check_idle_set(ahb_txn txn);
     realtime earliest;
     realtime latest;
     realtime settled;
-    earliest = txn.start_time - 4ns;
+    earliest = txn.start_time - (sync_late ? 6ns : 4ns);
     latest = txn.start_time - 2ns;
     foreach (in_flight[i]) begin
       settled = in_flight[i].accept_time + period_ns * 1ns + 100ps;
@@ -1091,6 +1131,7 @@ module acu_tb;
     txn.size = size;
     txn.trans = trans;
     txn.select = select;
+    txn.waits = 0;
     return txn;
   endfunction
 
@@ -1747,6 +1788,33 @@ module acu_tb;
     end
     foreach (batch[i]) ahb_wait_done(batch[i]);
 
+    // transfers to other slaves, stretched by their wait states, between transfers of every kind; the
+    // ACU's address phase waits on the bus while hready is low, with another transfer's hwdata driven
+    batch.delete();
+    for (int n = 0; n < 120; n++) begin
+      if (random_below(2) == 0) begin
+        txn = make_txn(1'($urandom), 12'($urandom) & 12'hFFC, $urandom, 3'd2, 2'(2 + random_below(2)), 1'b0);
+        txn.waits = random_below(6);
+      end else begin
+        case (random_below(10))
+          0, 1: txn = make_txn(1'b1, REG_WINDOW_ADDR, $urandom);
+          2: txn = make_txn(1'b0, 12'(4 * random_below(6)), '0);
+          3: txn = make_txn(1'b1, REG_CTRL, $urandom);
+          4: txn = make_txn(1'b1, REG_OPMAP, random_opmap(1'b1));
+          5: txn = make_txn(1'b1, REG_WINDOW_DATA, random_word());
+          6: txn = make_txn(1'b0, REG_WINDOW_DATA, '0);
+          7: txn = make_txn(1'b0, REG_BEATS + 12'(4 * random_below(COUNTERS)), '0);
+          8: txn = make_txn(1'b1, 12'(4 * random_below(16)), $urandom, 3'(random_below(2)));
+          default: txn = make_txn(1'b0, REG_STATUS, '0);
+        endcase
+      end
+      ahb_submit(txn);
+      batch.push_back(txn);
+    end
+    foreach (batch[i]) ahb_wait_done(batch[i]);
+    offsets = {REG_CTRL, REG_OPMAP, REG_WINDOW_ADDR};
+    foreach (offsets[i]) read_register(offsets[i], value);
+
     // exchange and every other operation reached through OPMAP
     enable_traffic(1'b1);
     for (int op = 0; op <= 8; op++) begin
@@ -2195,10 +2263,75 @@ module acu_tb;
     check_counters();
   endtask
 
+  // beats offered as the link takes them, so a long stream needs no long queue
+  task automatic stream(int count, int cycles);
+    for (int n = 0; n < count; n++) begin
+      while (offer_queue.size() > 32) @(posedge clk_core);
+      if (cycles == 1) offer(beat_spread(3'(random_below(8))));
+      else offer(beat_full_cycles(3'(random_below(8)), cycles));
+    end
+  endtask
+
+  // k rows in one bank and every lane active
+  function automatic beat_t beat_full_cycles(logic [2:0] opcode, int cycles);
+    beat_t beat;
+    beat = beat_with_cycles(opcode, cycles);
+    for (int lane = cycles; lane < LANES; lane++)
+      if (!beat.lane_valid[lane]) set_lane(beat, lane, beat.addr[random_below(cycles)], random_word());
+    return beat;
+  endfunction
+
+  task automatic read_counters(output logic [31:0] values[COUNTERS]);
+    for (int c = 0; c < COUNTERS; c++) read_register(REG_BEATS + 12'(4 * c), values[c]);
+  endtask
+
+  // The counters can't wrap in a run (2^32 events take at least 2^29 cycles), so each is driven through
+  // the highest bit that a run of about 330,000 cycles reaches: CONFLICT_CYCLES and CREDIT_STALL_CYCLES
+  // bit 15, BEATS bit 18, LANES and ROW_UPDATES bit 21.
+  task automatic test_counters();
+    logic [31:0] values[COUNTERS];
+    int top_bit[COUNTERS];
+    int stall_start;
+    top_bit = '{18, 21, 21, 15, 15};
+    set_receiver(24, 0);
+    enable_traffic(1'b1);
+    clear_counters();
+
+    // seven held cycles for each beat of k = 8
+    stream(4682, 8);
+    drain();
+    read_counters(values);
+
+    // credit stalls while the receiver keeps its slots
+    receiver_hold = 1'b1;
+    stream(40, 1);
+    stall_start = int'(core_cycle);
+    while (core_cycle < stall_start + 32800) @(posedge clk_core);
+    check_counters();
+    receiver_release_hold();
+    drain();
+    read_counters(values);
+
+    // one beat of eight lanes in eight rows each cycle, read back during the stream
+    for (int part = 0; part < 8; part++) begin
+      stream(32768, 1);
+      check_counters();
+    end
+    drain();
+    read_counters(values);
+    for (int c = 0; c < COUNTERS; c++) begin
+      note($sformatf("counter %0d reads %0d", c, values[c]));
+      if (values[c] < (32'd1 << top_bit[c])) fail($sformatf("counter %0d stopped at %0d, below bit %0d", c, values[c],
+                                                           top_bit[c]));
+    end
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
-    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 400;
+    string test;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = (test == "counters") ? 1000 : 400;
     #(limit_us * 1us);
     fail($sformatf("watchdog: the run did not end within %0d us", limit_us));
   end
@@ -2209,6 +2342,7 @@ module acu_tb;
     if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "core";
     if (!$value$plusargs("credits=%d", receiver_slots)) receiver_slots = 24;
     trace = $test$plusargs("trace");
+    sync_late = $test$plusargs("sync_late");
     void'($urandom(seed));
     hclk_offset_ps = random_below(2000);
     model = new(NUM_BANKS);
@@ -2223,6 +2357,7 @@ module acu_tb;
       "ahb": test_ahb();
       "resets": test_resets();
       "review": test_review();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

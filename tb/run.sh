@@ -4,12 +4,13 @@
 #   banks         build at NUM_BANKS = 4 to 7 and run the runs that do not depend on eight banks
 #   random-start  rerun every run from random register and memory contents
 #   RUN...        run the given plusarg sets, each quoted, for example "+test=random +seed=5"
+# TB_BUILD sets the build folder (build/tb) and TB_JOBS the threads of one build (4).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb
-jobs=4
+build=${TB_BUILD:-build/tb}
+jobs=${TB_JOBS:-4}
 period_ns=0.943
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -19,24 +20,30 @@ runs=(
   "+test=random +seed=2 +credits=12"
   "+test=random +seed=3 +credits=40"
   "+test=hot_rows"
-  "+test=credits"
-  "+test=ahb"
+  "+test=credits +sync_late"
+  "+test=ahb +sync_late"
   "+test=resets +reset=core"
   "+test=resets +reset=fabric"
-  "+test=resets +reset=both"
+  "+test=resets +reset=both +sync_late"
   "+test=review"
+  "+test=counters"
 )
 bank_runs=(
+  "+test=workload"
   "+test=review"
   "+test=random +seed=4"
   "+test=hot_rows"
+  "+test=credits +sync_late"
   "+test=ahb"
+  "+test=resets +reset=core"
+  "+test=resets +reset=fabric"
+  "+test=resets +reset=both +sync_late"
 )
 
 sources() {
   echo rtl/acu_pkg.sv
   ls rtl/*.sv | grep -v '^rtl/acu_pkg.sv$'
-  echo model/fakeregfile_128x64.v "$cells" model/acu_model.sv
+  echo model/fakeregfile_128x64.v "$cells" model/acu_sync_model.sv model/acu_model.sv
 }
 
 # a build at another bank count sets the parameter of a copy of the testbench's design instance
@@ -48,7 +55,9 @@ build_bench() {
     sed "s/^  acu dut (/  acu #(.NUM_BANKS(NUM_BANKS)) dut (/" tb/acu_tb.sv > "$dir/acu_tb.sv"
     bench=$dir/acu_tb.sv
   fi
-  verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+  verilator --binary --timing -j "$jobs" --output-groups "$jobs" --output-split-cfuncs 1000 \
+    -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -DACU_SYNC_MODEL \
     --top-module acu_tb -GNUM_BANKS="$banks" $extra --Mdir "$dir/obj" -o acu_tb \
     $(sources) "$bench" > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log"; exit 1; }
 }
@@ -85,13 +94,14 @@ case "$mode" in
     for args in "${runs[@]}"; do run_bench "$build/banks8/obj/acu_tb" "$args" "$args"; done
     ;;
   banks)
-    # the four builds run side by side, three threads each
-    jobs=3
-    for banks in 4 5 6 7; do
-      build_bench "$build/banks$banks" "$banks" "" &
-    done
-    for banks in 4 5 6 7; do
-      wait -n || failed=1
+    # two builds at a time
+    for pair in "4 5" "6 7"; do
+      for banks in $pair; do
+        build_bench "$build/banks$banks" "$banks" "" &
+      done
+      for banks in $pair; do
+        wait -n || failed=1
+      done
     done
     [ $failed -eq 0 ] || exit 1
     for banks in 4 5 6 7; do
