@@ -1,0 +1,1 @@
+s/\.rclk(clk)/.rclk(!clk)/
