@@ -111,10 +111,9 @@ set half [expr {$strap_width / 2}]
 # the memories' M8 straps are 1 um wide, so the straps stop the wide-metal spacing short of them
 set spacing_wide [microns 1.0]
 
-# Stacks from rail to strap stand halfway between the joins, and in each end stretch longer than 2.7 um,
-# so that no cell is more than a quarter of the M9 pitch from one.
 set end_stretch [microns 2.7]
 
+set other [dict create VDD VSS VSS VDD]
 set joins [dict create]
 set counts [dict create straps 0 joins 0 stacks 0]
 foreach name {VDD VSS} {
@@ -151,16 +150,21 @@ foreach name {VDD VSS} {
       error "pdn_straps: the M8 strap over the $name rail at y = [expr {$y / double([microns 1])}] um crosses no M9 strap"
     }
 
-    set crossings [lsort -integer $crossings]
+    # Stacks from rail to strap stand under the other net's M9 straps, whose columns the stacks of that
+    # net already take from the signals, and in each end stretch longer than 2.7 um.
     set points {}
-    if {[lindex $crossings 0] - $x_low > $end_stretch} {
-      lappend points [expr {($x_low + [lindex $crossings 0]) / 2}]
+    foreach strap [dict get $straps_m9 [dict get $other $name]] {
+      lassign $strap left right bottom top
+      if {$left >= $x_low && $right <= $x_high && $bottom <= $y && $top >= $y} {
+        lappend points [expr {($left + $right) / 2}]
+      }
     }
-    foreach west [lrange $crossings 0 end-1] east [lrange $crossings 1 end] {
-      lappend points [expr {($west + $east) / 2}]
+    set feeds [lsort -integer [concat $crossings $points]]
+    if {[lindex $feeds 0] - $x_low > $end_stretch} {
+      lappend points [expr {($x_low + [lindex $feeds 0]) / 2}]
     }
-    if {$x_high - [lindex $crossings end] > $end_stretch} {
-      lappend points [expr {([lindex $crossings end] + $x_high) / 2}]
+    if {$x_high - [lindex $feeds end] > $end_stretch} {
+      lappend points [expr {([lindex $feeds end] + $x_high) / 2}]
     }
     lassign $pattern vias fill
     foreach x $points {
