@@ -18,7 +18,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 
 # memories: M5 straps on the M4 supply pins, M8 straps across them up to M9
 # The M8 straps over the cell rows come after pdngen (flow/pdn_straps.tcl), since the grid generator drops
-# every rail stack within about 0.5 um of an M8 strap of either net.
+# the rail stacks within about 0.5 um of an M8 strap.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid memory -layer M8 -width 1.0 -spacing 1.0 -pitch 5.4 -offset 1.0

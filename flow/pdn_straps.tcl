@@ -1,6 +1,6 @@
-# The grid generator drops every via stack that would pass within about 0.5 um of an M8 strap, of either
-# net and at any strap width, and cuts any M8 strap back by as much from the stacks already built. So its
-# own rails, M9 straps and stacks come first, and the M8 straps and their vias are added here.
+# The grid generator drops the rail stacks within about 0.5 um of an M8 strap, those of the strap's own
+# net at any strap width, and cuts any M8 strap back by as much from the stacks already built. So its own
+# rails, M9 straps and stacks come first, and the M8 straps and their vias are added here.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m2 [$tech findLayer M2]
