@@ -522,29 +522,67 @@ east, south      none
 Power grid and IR drop
 ----------------------
 
-Power uses M1 and M2 rails along the rows and M9 vertical straps, with stacked vias from M9 to the rails, and a
-macro grid of M5 and M8 straps over the SRAMs' M4 supply stripes. M8 straps across the standard-cell rows are not
-built, because the grid builder keeps every rail's via stack to M9 clear of any M8 strap and left the rails under such
-straps unconnected. Signals route on M1 to M7 only. The M9 straps are the block's supply
-pins, and the supply enters over them.
+Power uses M1 and M2 rails along the rows, an M8 strap over every rail, M9 straps across the whole core, and a macro
+grid of M5 and M8 straps over the SRAMs' M4 supply stripes. Signals route on M2 to M7 only. The M9 straps are the
+block's supply pins, and the supply enters over them.
+
+Each rail reaches M9 through a stacked via under every M9 strap of its net. It reaches its own M8 strap through a
+stack of the same vias under every M9 strap of the other net, in the column that the other net's stacks already take
+from the signals, and in each end stretch longer than 2.7 um. Its feed points thus stand 2.0 and 8.8 um apart in
+turn. The M8 strap joins every M9 strap of its net that it crosses. The grid generator builds the rails, the M9 straps
+and their stacks, and flow/pdn_straps.tcl then adds the M8 straps, their joins and their stacks, because the
+generator drops the rail stacks within about 0.5 um of an M8 strap (run g1).
+
+================================= ======== =================== ======= ==============================================
+Shapes                            Width    Pitch, each net     Count   Note
+================================= ======== =================== ======= ==============================================
+M1 and M2 rails                   0.018 um 0.54 um             549     VDD and VSS alternate by row
+M8 straps over the rails          0.20 um  0.54 um             549     0.07 um of M8 between VDD and VSS
+M9 straps                         1.0 um   10.8 um             9 a net VDD and VSS 2.0 um apart, both over each
+                                                                       SRAM column
+M8 straps over the SRAMs          1.0 um   5.4 um              \-      macro grid
+M5 straps over the SRAMs          0.12 um  2.4 um              \-      macro grid, on the M4 supply stripes
+stack from rail to M9             \-       under each M9 strap 3,891   two cuts on V2 to V4 and V6 to V8, one on V5,
+                                                                       46 ohm
+stack from rail to M8             \-       under each M9 strap 4,989   the same vias up to V7, 43 ohm
+                                           of the other net,
+                                           row ends
+join from M8 to M9                \-       each crossing       3,891   6 V8 cuts beside the stack's 2, 0.8 ohm
+================================= ======== =================== ======= ==============================================
+
+Via resistances are the platform's per cut (17.2 ohm on V2 and V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8).
 
 The drop is budgeted at 3% of the 0.7 V nominal supply, 21 mV, on VDD and on VSS separately. The SRAMs draw 2.5 mW
-each at full read and write rate, 3.6 mA at 0.7 V. The logic is taken as 15 mW (est.), 21 mA over the 12,480
-um\ :sup:`2` outside the SRAM block, or 3.4 uA/um\ :sup:`2` with a factor of 2 for the densest bands (est.).
+each at full read and write rate, 3.6 mA at 0.7 V on each net. The four SRAMs of a column take 14.3 mA through that
+column's M9 strap of each net, and each SRAM takes it in over six M8 straps of each net, 0.6 mA each. The logic draws
+40 mW, the workload's 107.4 mW at the typical corner less the 67.2 mW reported as macro power (r06), so 57 mA over the
+12,480 um\ :sup:`2` outside the SRAM block, or 4.6 uA/um\ :sup:`2`. A rail serves 0.54 um of row height, so it
+carries 2.5 uA/um, taken as 5 uA/um in the densest bands (est.). Each feed point serves 5.4 um of rail on average,
+27 uA at most, and each core M9 strap takes in about 7 mA from its 10.8 um of core. An M8 strap carries the current
+of each of its stacks to the nearer join, 2.0 um away, about 22 uA.
 
 =================================================== ===================================================== =========
-Path                                                Derivation                                            Drop
+Path, densest rows                                  Derivation                                            Drop
 =================================================== ===================================================== =========
-M1 and M2 rail between M9 straps 10.8 um apart      1.85 uA/um on a 28 ohm/um rail pair, i r P x P / 8    0.8 mV
-via stack M9 to M2 at each strap (81 ohm)           20 uA per stack                                       1.6 mV
+M1 and M2 rail between feed points 8.8 um apart     5 uA/um on a 28 ohm/um rail pair, i r L x L / 8       1.4 mV
+stack from rail to M8 or M9 (46 ohm)                27 uA per stack                                       1.2 mV
+M8 strap to its join (1.7 ohm/um)                   22 uA over 2.0 um                                     0.1 mV
 via stacks M9 to M4 over an SRAM (46 ohm each)      3.6 mA over 90 stacks (two straps a net, 45 stripes)  1.9 mV
 =================================================== ===================================================== =========
 
-The worst drop is thus about 2.4 mV on either rail (est.), about 11% of the budget. The sign-off run measured
-more, because the workload draws 110 mW at the typical corner rather than the 35 mW assumed here: 11.8 mV (1.69%) on
-VDD and 17.4 mV (2.48%) on VSS, both within the 3% limit. M9 straps of each net are 10.8 um
-apart (40 rows), with two straps of each net over each SRAM column, and the M8 straps use the same pitch. Each strap
-takes about one vertical track on M3, M5 and M7 for its via column, about 1% of the tracks.
+The rows' worst drop is thus about 2.7 mV (est.), 13% of the budget, and the SRAMs' about 1.9 mV (est.). The M9
+straps add nothing, since the chip feeds them along their whole length, and the chip's own drop down to them adds to
+the block's. The sign-off checks on the layout of run g3 measured 8.3 mV (1.19%) on VDD and 9.6 mV (1.37%) on VSS,
+both at the SRAM of bank 5, with the worst standard cells, clock buffers, at 3.9 mV on both nets. With M8 only over
+the SRAMs the same checks had measured 1.52% and 2.59% (r06), the worst at the memory clock buffer of bank 6. Clock
+buffers draw more than the rows' mean. The SRAM nodes read more than the estimate, because the workload gives
+each SRAM 5.9 mW by its typical-only Liberty view rather than 2.5 mW, and the estimate leaves out the M5 straps and the
+SRAM's own M4 stripes. The memory grid now sets the block's worst drop.
+
+The stacks stand in 21 columns, each about 0.15 um wide on M3 to M7: the 18 under the M9 straps, where every rail now
+has a stack of one net or the other, and three at the ends of the rows. The global router counts their pads against
+its adjusted capacity, and 424 gcell edges exceed it by one track, all with free tracks. The detailed router's first
+pass was clean (run g3).
 
 Budgets
 =======
