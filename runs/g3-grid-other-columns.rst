@@ -50,9 +50,10 @@ mean cell drop VDD, VSS              1.91, 2.00 mV       0.80, 0.82 mV       0.8
 ===================================  ==================  ==================  ==================
 
 The worst standard cell is a clock buffer, clkbuf_leaf_7_clk_core at (45.90, 74.79), where g2's were
-clock buffers at x = 68 um. The worst node of the block is now an SRAM's supply pin in every layout with
-M8 across the rows, at the same 8.3 and 9.6 mV, because the macro grid is that of r06. The workload gives
+clock buffers at x = 68 um. The worst node of the block is now an SRAM's supply pin, as in g2, at the
+same 8.3 and 9.6 mV, because the macro grid is that of r06. The workload gives
 each SRAM 5.9 mW by its typical-only Liberty view, so the SRAM drop is an estimate.
 
-This grid is the one committed. Not run on it: the whole sign-off (lvs, the function checks, power,
-clocks and the rest), and the drc deck on the 140 windows that it did not draw.
+This grid is the one committed. The flow at commit 86635bc rebuilt g3's final DEF exactly. Not run on
+it: the whole sign-off (lvs, the function checks, power, clocks and the rest), and the drc deck on the
+140 windows that it did not draw.
