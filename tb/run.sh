@@ -4,13 +4,15 @@
 #   banks         build at NUM_BANKS = 4 to 7 and run the runs that do not depend on eight banks
 #   random-start  rerun every run from random register and memory contents
 #   RUN...        run the given plusarg sets, each quoted, for example "+test=random +seed=5"
-# TB_BUILD sets the build folder (build/tb) and TB_JOBS the threads of one build (4).
+# TB_BUILD sets the build folder (build/tb) and TB_JOBS the threads of one build (4, and 3 for banks).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${TB_BUILD:-build/tb}
 jobs=${TB_JOBS:-4}
+opt=-O1
+[ "${1:-all}" != banks ] || { jobs=${TB_JOBS:-3}; opt=-O0; }
 period_ns=0.943
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -56,7 +58,7 @@ build_bench() {
     bench=$dir/acu_tb.sv
   fi
   verilator --binary --timing -j "$jobs" --output-groups "$jobs" --output-split-cfuncs 1000 \
-    -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 --timescale 1ns/1ps \
+    -MAKEFLAGS OPT_FAST=$opt -MAKEFLAGS OPT_GLOBAL=$opt --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -DACU_SYNC_MODEL \
     --top-module acu_tb -GNUM_BANKS="$banks" $extra --Mdir "$dir/obj" -o acu_tb \
     $(sources) "$bench" > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log"; exit 1; }
@@ -94,21 +96,26 @@ case "$mode" in
     for args in "${runs[@]}"; do run_bench "$build/banks8/obj/acu_tb" "$args" "$args"; done
     ;;
   banks)
-    # two builds at a time
-    for pair in "4 5" "6 7"; do
-      for banks in $pair; do
-        build_bench "$build/banks$banks" "$banks" "" &
-      done
-      for banks in $pair; do
-        wait -n || failed=1
-      done
+    # four builds at once, then each bank count's runs in a process of its own
+    for banks in 4 5 6 7; do
+      build_bench "$build/banks$banks" "$banks" "" &
+    done
+    for banks in 4 5 6 7; do
+      wait -n || failed=1
     done
     [ $failed -eq 0 ] || exit 1
     for banks in 4 5 6 7; do
-      for args in "${bank_runs[@]}"; do
-        run_bench "$build/banks$banks/obj/acu_tb" "NUM_BANKS=$banks $args" "$args"
-      done
+      (
+        for args in "${bank_runs[@]}"; do
+          run_bench "$build/banks$banks/obj/acu_tb" "NUM_BANKS=$banks $args" "$args"
+        done
+        exit $failed
+      ) > "$build/banks$banks/runs.txt" &
     done
+    for banks in 4 5 6 7; do
+      wait -n || failed=1
+    done
+    cat "$build"/banks[4-7]/runs.txt
     ;;
   random-start)
     build_bench "$build/random" 8 "--x-assign unique --x-initial unique"
