@@ -40,7 +40,8 @@ memory touches one file each. The package acu_pkg holds the sizes, the operation
 mapping functions.
 
 The parameter NUM_BANKS sets the number of banks. It may be 4 to 8, and each bank holds 256 words (128 rows of two
-words), so the capacity is 256 times NUM_BANKS words. The synthesized value is 8. Values 4 to 7 are simulated only.
+words), so the capacity is 256 times NUM_BANKS words. The synthesized and signed-off value is 8. Values 4 to 7 are
+simulated only, by the testbench's bank runs, and are not part of the signed-off design.
 
 Operations
 ==========
