@@ -6,7 +6,8 @@ The design was reviewed before any design work by reviewers who had no part in i
 requirements and the design. Each fault below was shown with a concrete failing case, and the design in *ACU
 Specification* includes its fix. R1 to R9 came from the first review, and R10 to R12 from a second review of the
 corrected command channel and resets. R13 is the counterexample that the command handshake model found (see *ACU
-Specification*, section Protocol models). A run named test=NAME is a run of the self-checking testbench selected by
+Specification*, section Protocol models). R14 to R19 were found in closure, in the power grid, the hand-off views,
+the specification's pin table and the testbench. A run named test=NAME is a run of the self-checking testbench selected by
 that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
 cases of R1 to R8. Every run is also repeated from random register and memory contents.
 
@@ -122,3 +123,45 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
      - serious
      - The core arms in any cycle in which its synchronized cmd_req is low, during the copy of hresetn as well.
      - command handshake model, test=resets with reset=fabric and reset=both (a reload after every hresetn)
+   * - R14
+     - The grid generator drops every stacked via from a rail to M9 whose path through M8 passes within about 0.5 um
+       of an M8 strap, of either net. With M8 straps across the rows, the rails under and beside each strap lost
+       their feed and channel repair stopped (PDN-0179), so the grid had M8 only over the SRAMs.
+     - serious
+     - The generator builds rails, M9 straps and stacks, and a script of the flow then adds a 0.20 um M8 strap over
+       every rail, joined to each M9 strap of its net, with stacks from the rail to M8 in the columns under the
+       other net's M9 straps. See *ACU Specification*, section Power grid.
+     - grid attempts g1 to g3 (runs/), sign-off grid, ir, routing and drc checks of the closing run
+   * - R15
+     - With M8 straps over one rail in twenty (g1), the new stack columns crossed the bank stages, route repair
+       moved over a thousand cells, and six pins of one buffer's net in the bank stages reached 0.362 ns of slew at
+       SS against 0.32 ns. The ECO stage repairs setup and hold, not slew.
+     - serious
+     - The stacks stand in columns that the other net's stacks already block (g3), so no new column crosses the
+       stages. The ECO stage still does not repair slew.
+     - sign-off electrical check of g3 and of the closing run
+   * - R16
+     - The Liberty views for the chip were written from the flow's constraints, which leave scan_en free, so they
+       were not the functional mode that sign-off times.
+     - serious
+     - Each view is written from the final database with one mode's constraints, without the outside driver, one
+       corner a session.
+     - make handoff (read-back of every view), make handoff-cases
+   * - R17
+     - The specification's pin table gave an order and pitch that the layout's pin placement did not use.
+     - minor
+     - The table gives the order and pitch that the layout places, and the floorplan check holds the layout to it.
+     - make check-floorplan on the final layout, make handoff read-back of pin order and sides
+   * - R18
+     - The testbench never drove an event counter past bit 20 and never held hready low from another slave while
+       the ACU's address phase stood on the bus, so a stuck high bit of LANES and an early address phase would pass.
+     - serious
+     - test=counters drives every counter to its top reachable bit, and test=ahb adds other slaves with wait states.
+     - test=counters, test=ahb, mutant run
+   * - R19
+     - No run exercised a synchronizer that resolves one edge late, which the specification's crossing latencies
+       allow, in the command channel, the acknowledge, the status flags or the reset paths.
+     - serious
+     - A simulation model of the synchronizer wrappers, chosen by the testbench, delays an input change by one edge
+       at random. The STATUS.IDLE check allows the third hclk edge that this adds.
+     - test=credits, test=ahb and test=resets with reset=both, each with sync_late
