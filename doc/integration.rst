@@ -8,18 +8,20 @@ north edge, and its eight SRAMs stand in two columns along the east edge. The di
 core 1.08 um inside it on every side. Port functions and protocols are given in *ACU Interface*, and the design
 behind them in *ACU Specification*.
 
-Each figure below names the run that made it. Run r07 is the whole ``make signoff`` run from a clean checkout of
-commit 3b313f7. It gave SIGNOFF PASS, with its record check writing the run's figures instead of comparing them, and
-the project's own checks passed. Figures read from r07's final database by ``make handoff``, ``make clock-report`` or
-the floorplan check are named r07 too. Run r06 (commit ca87361) is the sign-off run of the earlier grid, which had M8
-only over the SRAMs. Figures marked (est.) rest on the SRAM's typical-only timing model, which the constraints derate
-by 10% instead of 5%, or on its Liberty power.
+Each figure below names the run that made it. Run r08 is the closing ``make signoff`` run from a clean checkout of
+commit 73460fe, which gave SIGNOFF PASS with the project's own checks passing, and the views of this hand-off are its
+own. Figures read from r08's final database by ``make handoff``, ``make clock-report`` or the floorplan check are
+named r08 too. Run r07 (commit 3b313f7, the same scripts and RTL) built a final DEF and Liberty views identical to
+r08's. Run r06 (commit ca87361) is the sign-off run of the earlier grid, which had M8 only over the SRAMs. Figures
+marked (est.) rest on the SRAM's typical-only timing model, which the constraints derate by 10% instead of 5%, or on
+its Liberty power.
+
 
 Pins
 ====
 
 Every signal pin is a 0.024 um wide rectangle that reaches 0.084 um into the die from its edge, on M4 at the west
-edge and on M5 at the north edge. The east and south edges have no pins. The pitches below were measured on r07's
+edge and on M5 at the north edge. The east and south edges have no pins. The pitches below were measured on r08's
 abstract by the read-back of ``make handoff``.
 
 .. list-table::
@@ -65,7 +67,7 @@ Supplies
 
 VDD and VSS enter only over the macro's M9 straps, which are its supply pins. Each net has nine straps 1.0 um wide
 and 10.8 um apart, VDD at x = 6.58 + 10.8k um and VSS at x = 4.58 + 10.8k um (k = 0 to 8, left edges), over the
-core's height (VSS from y = 1.04 to 149.08 um and VDD from 1.071 to 149.049 um on r07). One strap of each net lies
+core's height (VSS from y = 1.04 to 149.08 um and VDD from 1.071 to 149.049 um on r08). One strap of each net lies
 over each SRAM column.
 
 Below the M9 straps, every M1 and M2 rail has an M8 strap 0.20 um wide over it, joined to every M9 strap of its net
@@ -79,14 +81,14 @@ adds the drop along about 148 squares of M9, which the analysis leaves out. The 
 0.7 V) is shared between the two levels because their drops add.
 
 ====== =============================== ============================== =========================================
-Rail   Macro's drop, r07 (est.)        Left for the chip of 3%        Deepest point, r07
+Rail   Macro's drop, r08 (est.)        Left for the chip of 3%        Deepest point, r08
 ====== =============================== ============================== =========================================
 VDD    1.19% (8.3 mV)                  1.81% (12.7 mV)                SRAM of bank 5, (95.55, 57.84)
 VSS    1.37% (9.6 mV)                  1.63% (11.4 mV)                SRAM of bank 5, (95.55, 57.46)
 ====== =============================== ============================== =========================================
 
-On r07 the deepest standard cells are clock buffers, at 3.9 mV on both nets. The analysis took each cell's power
-from the testbench's sustained workload at the typical corner, 107.9 mW in all in r07 (est.), of which 67.2 mW is
+On r08 the deepest standard cells are clock buffers, at 3.9 mV on both nets. The analysis took each cell's power
+from the testbench's sustained workload at the typical corner, 107.9 mW in all in r08 (est.), of which 67.2 mW is
 reported as macro power. The instance report gives each SRAM 5.9 mW, well above the 2.5 mW per SRAM that the
 specification assumes. The chip's own drop over the block must be analysed with the macro's currents and kept within
 the share left to it.
@@ -97,7 +99,7 @@ Clocks
 clk_core runs at 943 ps and hclk at 2 ns. The two are unrelated, and every path between them is a synchronized
 crossing inside the macro, so the chip needs no timing between them. No clock is generated or divided inside. The
 table gives each clock's insertion from its pin to the registers, the driver at the pin (BUFx2_ASAP7_75t_R)
-included, taken midway between early and late arrival, as the clock report of r07 measured it on the final
+included, taken midway between early and late arrival, as the clock report of r08 measured it on the final
 extraction.
 
 ======== ====== ========================== ============ ========== ==============================================
@@ -112,9 +114,9 @@ hclk     FF     84.0 to 89.6 ps            87.4 ps      5.6 ps
 The Liberty views carry the insertion as clock tree path arcs on each clock pin. The port budgets count from the
 registers' mean arrival, so the chip's tree must reach the macro's clk_core pin earlier than the chip's own
 registers by the mean insertion. Counted from the pin instead, each output loses the insertion from its budget. On
-r07's SS view that leaves req_ready 8.4 ps and ret_lane_data[112] 24.4 ps short of their 470 ps budget, while the
+r08's SS view that leaves req_ready 8.4 ps and ret_lane_data[112] 24.4 ps short of their 470 ps budget, while the
 inputs gain as much. These two figures are the margins in the table below less the early end of the insertion
-(194.9 ps). The timing by hand that measured these shortfalls on r06 was not repeated on r07. In scan shift both
+(194.9 ps). The timing by hand that measured these shortfalls on r06 was not repeated on r08. In scan shift both
 clocks run at 10 ns.
 
 Resets
@@ -140,7 +142,7 @@ the mean clock arrival at the macro's registers. Each port is characterized with
 5 fF load.
 
 ========================= ======== =========== ============ ================ ======================================
-Ports                     Clock    Input delay Output delay Inside the macro Margin at SS, r07
+Ports                     Clock    Input delay Output delay Inside the macro Margin at SS, r08
 ========================= ======== =========== ============ ================ ======================================
 req\_ inputs              clk_core 380 ps                   535 ps           90.9 ps (req_lane_valid[1])
 ret_credit                clk_core 470 ps                   445 ps           232.3 ps
@@ -152,7 +154,7 @@ AHB-Lite outputs          hclk                 1.0 ns       960 ps
 every port in scan shift  its own  2.0 ns      2.0 ns
 ========================= ======== =========== ============ ================ ======================================
 
-The margins are the read-back's (``make handoff``) on r07's views. It places one macro in a chip, drives every input
+The margins are the read-back's (``make handoff``) on r08's views. It places one macro in a chip, drives every input
 with BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view at 943 ps with 28 ps of
 setup uncertainty. Because the budgets count from the registers' mean arrival, which the view gives only as a range
 (194.9 to 252.0 ps at SS, driver included), each margin takes the worse end: the late end for inputs and the early end
@@ -160,7 +162,7 @@ for outputs. The margins are therefore lower bounds. req_ready and every ret\_ o
 req\_ input and ret_credit goes straight to a register or through the admission logic. rst_core_n reaches only its
 synchronizer and has no hold check.
 
-Inside the macro, sign-off in r07 measured 46.8 ps of setup slack at SS (est., from an SRAM read) and 8.6 ps of hold
+Inside the macro, sign-off in r08 measured 46.8 ps of setup slack at SS (est., from an SRAM read) and 8.6 ps of hold
 slack at FF in functional mode, and 7.28 ns and 8.6 ps in shift. The worst setup path that passes no SRAM has 53.8 ps.
 Flat timing of the macro inside a chip, from acu.v and the SPEF, was not run.
 
@@ -168,7 +170,7 @@ Scan
 ====
 
 The macro has 17 scan chains of SDFHx1 flops, 9,022 flops in all, stitched by placement. Chains 0 to 15 are clocked
-by clk_core and hold 554 or 555 flops each, and chain 16 is clocked by hclk and holds 145 (r07, floorplan check on the
+by clk_core and hold 554 or 555 flops each, and chain 16 is clocked by hclk and holds 145 (r08, floorplan check on the
 final DEF). A load therefore takes 555 shift cycles, 5.55 us at 100 MHz. Every scan flop has only an inverting output,
 so a bit arrives at scan_out inverted once for each flop that it passed.
 
@@ -177,7 +179,7 @@ each gate passes its clock for the whole of shift whatever its functional enable
 operation. Sign-off holds scan_en constant in both modes (0 in func, 1 in shift) and times shift with both clocks at
 10 ns. The switch of scan_en between shift and capture is not signed off. Freed and timed as a clk_core input with the
 request budget (380 ps at 943 ps, 0 ps at least), it met setup with 77.9 ps to spare at SS (worst at the clock gate
-of bank 2's B3 stage) and hold with 19.5 ps at FF, in the constraints session of ``make handoff`` on r07's database.
+of bank 2's B3 stage) and hold with 19.5 ps at FF, in the constraints session of ``make handoff`` on r08's database.
 A tester that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has ample
 margin. The shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
 
@@ -198,7 +200,7 @@ acu.lef              The abstract: size of the die, every signal pin on its edge
 acu_func_ss.lib,     Functional mode (scan_en held at 0) at SS (0.63 V, 100 C) and FF, from the final extraction with
 acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a session with one corner loaded, from
                      constraints without the outside driver, which would be counted into every arc. Arcs that pass
-                     an SRAM, and the minimum period (907 ps for clk_core at SS on r07), rest on the typical-only
+                     an SRAM, and the minimum period (907 ps for clk_core at SS on r08), rest on the typical-only
                      SRAM model (est.).
 acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
 acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
@@ -244,7 +246,7 @@ database::
     read_db 2_floorplan.odb
     source slice/slice.tcl
 
-On r07's floorplanned database this printed "21 via stack columns kept clear" and "6272 flops fixed in 32 bands".
+On r08's floorplanned database this printed "21 via stack columns kept clear" and "6272 flops fixed in 32 bands".
 The script stops with an error when a register pattern matches no flop, a register does not hold all 32 bits equally
 often, a stage has no column or a band has no room. On a placed database the flops are already locked, and it stops
 at the first of them (ODB-0360), so a placed database is examined with the check below instead.
@@ -269,14 +271,14 @@ u_return.dl0_prefix to dl3_prefix              delay line     28 (positions 1 to
 u_return.r1_old, r2_result, r3_data            R1 to R3       24
 ============================================== ============== ====================================================
 
-On r07's final database that gives 196 flops for each bit and 6,272 in all, out of 9,022 flops.
+On r08's final database that gives 196 flops for each bit and 6,272 in all, out of 9,022 flops.
 
 Bands
 -----
 
 The core's 548 rows are shared out as follows. The control band gets the share of the rows that the other flops
 have among all flops, held between 10% and 40%, and each bit gets an equal whole number of the remaining rows. Bits
-0 to 15 stand at the south, then the control band, then bits 16 to 31. On r07 each bit has 11 rows (2.97 um), bit 0
+0 to 15 stand at the south, then the control band, then bits 16 to 31. On r08 each bit has 11 rows (2.97 um), bit 0
 from y = 1.08 um, and the control band has 196 rows, from y = 48.60 to 101.52 um. The west pins of each bit lie
 inside its band.
 
@@ -285,15 +287,15 @@ the SRAM block (x = 77.0 um), in pipeline order from west to east, with the retu
 the column of I near the west edge, where ret_lane_data leaves. Each flop takes the free site nearest its column in any
 row of its own band, keeping two sites clear of every via stack from the rails to the M8 and M9 straps, and is set
 LOCKED. Placement then fills the rest of the band around the fixed flops. ``doc/bands.png`` (``make bands-image``)
-shows bands 0 to 5 of r06, which had the same bands, with each stage's column labelled, and ``doc/floorplan.png``
-(``make floorplan-image``) the whole block of r06, both drawn from the final DEF.
+shows bands 0 to 5 of r08 with each stage's column labelled, and ``doc/floorplan.png`` (``make floorplan-image``)
+the whole block of r08, both drawn from the final DEF.
 
 Checking the final database
 ---------------------------
 
 ``scripts/check_floorplan.tcl`` runs on the final DEF in every ``make signoff``. It computes the bands again with the
 same queries, finds every sliced flop, and fails unless each lies inside the rows of its own band, is fixed, and all
-32 bits are present. On r07 it reported 6,272 sliced flops, none outside its band or unfixed. ``make
+32 bits are present. On r08 it reported 6,272 sliced flops, none outside its band or unfixed. ``make
 check-floorplan-cases`` shows it fail on a database in which one flop of bit 5 was moved into the control band.
 
 Known limits
@@ -302,7 +304,7 @@ Known limits
 * The SRAM has only a typical timing view, so every figure that passes an SRAM is an estimate, and the kit gives it
   no layout, so the GDS holds an empty cell in its place. The chip's DRC and LVS of the SRAM area need the real
   macro.
-* The Liberty area (9,995 um\ :sup:`2` on r07) is the cells' area, not the die's (15,135 um\ :sup:`2`). Take the
+* The Liberty area (9,995 um\ :sup:`2` on r08) is the cells' area, not the die's (15,135 um\ :sup:`2`). Take the
   size from the abstract.
 * The switch of scan_en is timed above only outside sign-off, which holds scan_en in both modes.
 * The SPEF files come from one RC corner, the kit's only one.

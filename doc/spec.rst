@@ -492,11 +492,12 @@ names a packed two-dimensional register with one flattened index (r1_old[69] is 
 script finds the flops by name and takes the bit as the index modulo 32. The placed database must show every such
 flop inside its own band.
 
-The bands of the final layout (r07) follow these estimates except for the control band, which took 196 rows (48.60
-to 101.52 um) because 6,272 of the 9,022 flops are sliced, and each bit kept its 11 rows. The figure below shows bands 0
-to 5 of r06, which had the same bands, from the west edge to the SRAM block, drawn by ``make bands-image``. The
-sliced flops are coloured by bit, and the label under each column names the stages whose flops stand there. The
-return stages share the columns of I and of the bank stages.
+The bands of the final layout (r08) follow these estimates except for the control band, which took 196 rows (48.60 to
+101.52 um) because 6,272 of the 9,022 flops are sliced, and each bit kept its 11 rows. The figure below shows bands 0
+to 5 of r08 from the west edge to the SRAM block, drawn by ``make bands-image``. The sliced flops are coloured by bit,
+and the label under each column names the stages whose flops stand there. The return stages share the columns of I and
+of the bank stages.
+
 
 .. image:: bands.png
    :alt: bit bands 0 to 5 of the final layout, sliced flops coloured by bit
@@ -511,7 +512,7 @@ west, bit bands  In the band of bit b, south to north: req_lane_data and ret_lan
                  and so on to lane 7 (16 pins spread evenly over the band's 2.97 um, 0.186 um apart, on M4).
 west, control    South to north: req_valid, req_ready, req_opcode, req_tag, req_lane_valid, req_lane_addr of
                  lanes 0 to 3, clk_core, rst_core_n, req_lane_addr of lanes 4 to 7, ret_valid, ret_credit,
-                 ret_tag, ret_lane_valid (125 pins spread evenly over the control band, 0.423 um apart on r07,
+                 ret_tag, ret_lane_valid (125 pins spread evenly over the control band, 0.423 um apart on r08,
                  on M4).
 north            West to east, spread evenly over the 79 um west of the SRAM block (0.642 um apart, on M5):
                  scan_in and scan_out of chains 0 to 7 in pairs, scan_en, hsel, hwrite, hready, htrans, hsize,
@@ -556,7 +557,7 @@ Via resistances are the platform's per cut (17.2 ohm on V2 and V3, 11.8 on V4 an
 The drop is budgeted at 3% of the 0.7 V nominal supply, 21 mV, on VDD and on VSS separately. The SRAMs draw 2.5 mW
 each at full read and write rate, 3.6 mA at 0.7 V on each net. The four SRAMs of a column take 14.3 mA through that
 column's M9 strap of each net, and each SRAM takes it in over six M8 straps of each net, 0.6 mA each. The logic draws
-41 mW, the workload's 107.9 mW at the typical corner less the 67.2 mW reported as macro power (r07), so 58 mA over the
+41 mW, the workload's 107.9 mW at the typical corner less the 67.2 mW reported as macro power (r08), so 58 mA over the
 12,480 um\ :sup:`2` outside the SRAM block, or 4.65 uA/um\ :sup:`2`. A rail serves 0.54 um of row height, so it
 carries 2.5 uA/um, taken as 5 uA/um in the densest bands (est.). Each feed point serves 5.4 um of rail on average,
 27 uA at most, and each core M9 strap takes in about 7 mA from its 10.8 um of core. An M8 strap carries the current
@@ -573,7 +574,7 @@ via stacks M9 to M4 over an SRAM (46 ohm each)      3.6 mA over 90 stacks (two s
 
 The rows' worst drop is thus about 2.7 mV (est.), 13% of the budget, and the SRAMs' about 1.9 mV (est.). The M9
 straps add nothing, since the chip feeds them along their whole length, and the chip's own drop down to them adds to
-the block's. The sign-off run r07 measured 8.3 mV (1.19%) on VDD and 9.6 mV (1.37%) on VSS, both at the SRAM of
+the block's. The sign-off run r08 measured 8.3 mV (1.19%) on VDD and 9.6 mV (1.37%) on VSS, both at the SRAM of
 bank 5, with the worst standard cells, clock buffers, at 3.9 mV on both nets, as the checks on the layout of run g3
 had. With M8 only over the SRAMs the same checks had measured 1.52% and 2.59% (r06), the worst at the memory clock
 buffer of bank 6. Clock buffers draw more than the rows' mean. The SRAM nodes read more than the estimate, because
