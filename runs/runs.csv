@@ -10,3 +10,4 @@ g2-grid-every-rail,29b74ad,sign-off checks,33.9,0,8.9,21,0,7794,M8 0.20 um over 
 g3-grid-other-columns,2311260,sign-off checks,46.8,0,8.6,424,0,7794,M8 0.20 um over every rail with 4989 stacks under the other net's M9 straps; grid ir slack electrical routing drc pass; drop 1.19% VDD 1.37% VSS at SRAM bank 5; cells 3.9 mV; 424 gcell edges over adjusted capacity by one track with free tracks; route first pass clean; rebuilt exactly at 86635bc
 r07-record,3b313f7,sign-off,46.8,0,8.6,424,0,7794,make signoff --record from a clean checkout: 28 checks pass with record writing runs/signoff.csv; every own check passes; 54621 placed cells 69.2%; SLVT 12.2%; drop 1.19% VDD 1.37% VSS at SRAM bank 5 (estimate); mutants 28/30 19/20
 r08-signoff,73460fe,sign-off,46.8,0,8.6,424,0,7794,closing make signoff from a clean checkout: SIGNOFF PASS (29 checks with record) and every own check; final DEF and views identical to r07; drop 1.19% VDD 1.37% VSS (estimate); SLVT 12.2%; 54621 placed cells
+r09-release,73460fe,release,46.8,0,8.6,424,0,7794,signoff run --release on r08 build: SIGNOFF PASS (29 checks; release true; nothing open); figures equal r08
