@@ -21,3 +21,17 @@ What the release run leaves open is what r08 leaves open, written in its notes: 
 SRAM figures from its typical-only timing view and Liberty power (estimates), LVS traced from the GDS's metal to
 the cells' pins without device extraction since the kit has no LVS deck, the SRAM taken as its LEF, and the two
 mutant survivors 16 and 109, for which tb/README.rst gives the reason.
+
+Other DRC windows
+-----------------
+
+After r09, ``signoff run signoff/acu.toml --only drc --seed N`` ran on the same final GDS with seeds 2 to 5, each
+drawing another 36 of the 176 windows. Each passed (0 markers beyond the stock rules)::
+
+    seed 2:  PASS  drc          3 of 3 items passed, 210 s
+    seed 3:  PASS  drc          3 of 3 items passed, 212 s
+    seed 4:  PASS  drc          3 of 3 items passed, 216 s
+    seed 5:  PASS  drc          3 of 3 items passed, 204 s
+
+The draws can overlap, and how many distinct windows the five draws covered was not counted, so the deck has not
+been shown to pass on every window.

@@ -63,7 +63,9 @@ Open, each written down with its reason:
 - Figures that pass the SRAM rest on its typical-only timing view and its Liberty power, so the worst
   setup path (+46.8 ps, from an SRAM read), power and the drop are estimates. The SRAM has no layout, so
   DRC and LVS see it as its LEF.
-- The sign-off DRC deck ran on 36 of the die's 176 windows, as the command draws them.
+- The sign-off DRC deck ran on 36 of the die's 176 windows, as the command draws them. Four more draws
+  (seeds 2 to 5, runs/r09) passed too, but their overlap was not counted, so no run has covered every
+  window.
 - Global routing ends with 424 gcell edges over the adjusted capacity by one track, all with free
   tracks; detailed routing is clean.
 - The ECO stage repairs setup and hold, not slew.
