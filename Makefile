@@ -5,7 +5,11 @@ include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/acu.toml
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-early signoff worst-paths handoff-check handoff-cases \
+# One netlist and one layout serve both speed grades, so synthesis and layout close at the faster one. The
+# functional constraints read the core period in ps from here, and each grade's sign-off sets its own.
+export CORE_PERIOD ?= 833
+
+.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths handoff-check handoff-cases \
   floorplan-image bands-image
 
 # the test command of the README
@@ -21,8 +25,13 @@ bench-banks:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 10
 
+# the testbench at the 1.2 GHz grade's period; coverage and mutants run at the 1.06 GHz grade's above
+signoff-function-fast:
+	signoff run signoff/acu_fast.toml --only lock,design,bench --out build/signoff/function_fast -j 4
+
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early -j 4
+	signoff run signoff/acu_fast.toml --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early_fast -j 4
 
 # the placed netlist of the CI flow against the RTL
 equivalence-placed:
@@ -55,10 +64,11 @@ check-floorplan-cases:
 layout: handoff clock-report route-image
 
 # Sign-off rebuilds the layout from synthesis to GDS, ECO included, and its hand-off views, then runs the
-# sign-off command, the floorplan check on the final DEF, the read-back of the views, the clock report at each
-# corner, the four-state reset check and the scan shift through the final netlist. The checks all run, and the
-# target fails if any of them failed.
+# sign-off command for each speed grade, the floorplan check on the final DEF, the read-back of the views, the
+# clock report at each corner, each grade's worst paths, the four-state reset check and the scan shift through
+# the final netlist. The checks all run, and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/acu
+FAST_SIGNOFF_OUT = build/signoff/acu_fast
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
 FINAL_DEF = $(LAYOUT_HANDOFF)/acu.def
@@ -70,36 +80,43 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) handoff-views route-image
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/acu.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/acu_fast.toml --out $(FAST_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	DEF=$(FINAL_DEF) CONFIG=flow/config.mk OUTLINE=$(LAYOUT_OUTLINE) $(FLOORPLAN_CHECK) \
 	  > $(LAYOUT_WORK)/final_floorplan_check.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|floorplan)' $(LAYOUT_WORK)/final_floorplan_check.log; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) worst-paths GRADE=acu_fast || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_HANDOFF)/acu.v || status=1; \
 	exit $$status
 
-# the run's worst paths for its record: five setup at SS and five hold at FF in functional mode, the worst
+# a grade's worst paths for its record: five setup at SS and five hold at FF in functional mode, the worst
 # of each in shift mode, one timing session each
-WORST_PATHS = build/signoff/worst_paths
+GRADE ?= acu
+GRADE_PERIOD = $(if $(filter acu_fast,$(GRADE)),833,943)
+GRADE_OUT = build/signoff/$(GRADE)
+WORST_PATHS = build/signoff/worst_paths_$(GRADE)
 
 worst-paths:
 	mkdir -p $(WORST_PATHS)
-	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=func CORNER=SS SIDE=max COUNT=5 SDC=constraints/acu_func.sdc \
+	export SIGNOFF_OUT=$(GRADE_OUT) CORE_PERIOD=$(GRADE_PERIOD); \
+	MODE=func CORNER=SS SIDE=max COUNT=5 SDC=constraints/acu_func.sdc \
 	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/func_setup.log 2>&1 & \
-	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=func CORNER=FF SIDE=min COUNT=5 SDC=constraints/acu_func.sdc \
+	MODE=func CORNER=FF SIDE=min COUNT=5 SDC=constraints/acu_func.sdc \
 	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/func_hold.log 2>&1 & \
-	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=shift CORNER=SS SIDE=max COUNT=1 SDC=constraints/acu_shift.sdc \
+	MODE=shift CORNER=SS SIDE=max COUNT=1 SDC=constraints/acu_shift.sdc \
 	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/shift_setup.log 2>&1 & \
-	SIGNOFF_OUT=$(SIGNOFF_OUT) MODE=shift CORNER=FF SIDE=min COUNT=1 SDC=constraints/acu_shift.sdc \
+	MODE=shift CORNER=FF SIDE=min COUNT=1 SDC=constraints/acu_shift.sdc \
 	  openroad -exit scripts/worst_paths.tcl > $(WORST_PATHS)/shift_hold.log 2>&1 & \
 	wait
 	for part in func_setup func_hold shift_setup shift_hold; do \
 	  grep -q '^cell .* slack' $(WORST_PATHS)/$$part.log || { echo "FAIL worst paths $$part"; tail -5 $(WORST_PATHS)/$$part.log; exit 1; }; \
 	  sed -n '/worst endpoints$$/,$$p' $(WORST_PATHS)/$$part.log; echo; \
 	done > $(WORST_PATHS).txt
+	echo "$(GRADE), clk_core $(GRADE_PERIOD) ps"
 	cat $(WORST_PATHS).txt
 
 # the hand-off views read back as the chip's team reads them, and the read-back's own bad inputs: a pin moved

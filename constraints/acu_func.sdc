@@ -1,5 +1,8 @@
 # core clock
-create_clock -name clk_core -period 943 [get_ports clk_core]
+# The period in ps comes from the speed grade, 943 for 1.06 GHz and 833 for 1.2 GHz. It has no default, so that
+# nothing is timed at a grade that was not chosen.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -81,24 +84,24 @@ if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
 
 # The request enters acu_sync on the core clock. One core period bounds its wire, so the first stage keeps nearly a
 # cycle to settle. The two clocks are unrelated, so no hold check applies.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_command.u_req_sync.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_command.u_req_sync.stage1*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_command.u_req_sync.stage1*/D]
 
 # The core loads the command's type, address and data only once the synchronized request is high, two core cycles
 # after they settle. One core period bounds the skew between their bits. No hold check between unrelated clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_command.command_*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_command.command_*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_command.command_*/D]
 
 # acknowledge, response and status into the fabric clock
 
 # The acknowledge, core_in_reset, core_idle and the sticky credit overflow flag enter acu_sync on the fabric clock,
 # each from one core register. One core period bounds their wires. No hold check between unrelated clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_ahb.u_*_sync.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_ahb.u_*_sync.stage1*/D]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ahb.u_*_sync.stage1*/D]
 
 # The fabric loads the response only once the synchronized acknowledge is high, and the core holds it until the
 # request falls. One core period bounds the skew between its bits. No hold check between unrelated clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_ahb.response*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_ahb.response*/D]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ahb.response*/D]
 
 # resets
@@ -112,5 +115,5 @@ set_false_path -hold -from [get_ports hresetn] -to [get_pins u_fabric_reset.stag
 # the timer sees a clocked start, and one core period bounds it. It has no hold check.
 set_input_delay {*}$core_outside -max 380 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_core_reset.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_core_reset.stage1*/D]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_core_reset.stage1*/D]

@@ -33,10 +33,11 @@ while {[llength $nets] > 0} {
 }
 set leaves [lsort -unique $leaves]
 
-# Each memory's clock pins get a buffer of their own beside them, fed from the tree four levels above the
-# nearest leaf buffer, so that its load stays off the registers' leaves. The memories then run up to about
-# 50 ps ahead of the registers. That is given to the read path, the longest in the bank, and it spares the
-# 50 ps of hold that the memory's inputs need.
+# Each memory's clock pins get a buffer of their own beside them, fed from the second level of the tree
+# on the way to the nearest leaf buffer, so that its load stays off the registers' leaves. The memories then
+# run about 100 ps ahead of the registers at SS. That is given to the read path through the bank's ALU, the
+# longest in the bank, and taken from the address and write paths, which have about 160 ps to spare. It also
+# spares the 50 ps of hold that the memory's inputs need.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set memories {}
 set west_edge [[$block getCoreArea] xMax]
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
 # The buffers stand 6 um west of the memories. Nearer, at the rows' east end where the rails are fed from
 # the west alone, the strongest buffers drew the deepest drop on VSS.
 set gap [expr {6 * [$block getDbUnitsPerMicron]}]
-set levels 4
+set depth 2
 set index 0
 foreach memory [lsort -dictionary -index 0 $memories] {
   set inst [lindex $memory 1]
@@ -66,14 +67,21 @@ foreach memory [lsort -dictionary -index 0 $memories] {
     }
   }
   set feed [[[lindex $best 1] findITerm A] getNet]
-  for {set level 1} {$level < $levels} {incr level} {
+  set chain [list $feed]
+  while {[$feed getBTerms] eq ""} {
+    set driver ""
     foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        set feed [[[$iterm getInst] findITerm A] getNet]
-        break
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "memory clocks: the tree above [$feed getName] does not reach clk_core through buffers"
+    }
+    set feed [[$driver findITerm A] getNet]
+    set chain [linsert $chain 0 $feed]
   }
+  set feed [lindex $chain [expr {min($depth, [llength $chain] - 1)}]]
   set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK

@@ -4,6 +4,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# A route that stops with violations is first taken up where it stopped, with no cell moved, by a second call
+# of the router. At the band ends that cleared a few hundred, where moving the cells around them made more.
+set report [open $drc_report]
+set count [regexp -all {violation type:} [read $report]]
+close $report
+if {$count > 0} {
+  puts "route repair: $count violations, routed again in place"
+  detailed_route -output_drc $drc_report -verbose 1
+}
 for {set round 1} {$round <= 3} {incr round} {
   set report [open $drc_report]
   set markers {}

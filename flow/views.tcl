@@ -1,5 +1,5 @@
 # ODB, SPEF, SDC, MODE, CORNERS and OUT in the environment; one corner writes the mode's Liberty, two corners
-# write the mode's constraints as the final netlist is timed
+# write the mode's constraints as the final netlist is timed, under SDC_NAME
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(MODE)
 set corners $::env(CORNERS)
@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 
 # constraints with the port budgets resolved against this tree
 if {[llength $corners] > 1} {
-  write_sdc -no_timestamp $::env(OUT)/acu_$mode.sdc
+  write_sdc -no_timestamp $::env(OUT)/$::env(SDC_NAME)
 
   # Both modes hold scan_en, so sign-off never times it. Freed here, it is timed as the core input that the
   # constraints make it. Its paths to hclk's registers cross between unrelated clocks and are left out.

@@ -24,10 +24,13 @@ judge() {
 HANDOFF=$folder "$PYTHON_EXE" scripts/check_handoff_layout.py > "$work/layout.log" 2>&1
 judge "$work/layout.log" "layout views passed"
 
-# each Liberty view in the timer
-for view in func_ss func_ff shift_ss shift_ff; do
-  HANDOFF=$folder VIEW=$view WORK=$work sta -no_init -no_splash -exit scripts/check_handoff_timing.tcl > "$work/$view.log" 2>&1
-  judge "$work/$view.log" "$view view passed"
+# each Liberty view in the timer, and the functional SS view's port margins at each speed grade's period
+for view in func_ss:943 func_ss:833 func_ff:943 shift_ss:943 shift_ff:943; do
+  period=${view#*:}
+  view=${view%:*}
+  HANDOFF=$folder VIEW=$view CORE_PERIOD=$period WORK=$work sta -no_init -no_splash -exit scripts/check_handoff_timing.tcl \
+    > "$work/${view}_$period.log" 2>&1
+  judge "$work/${view}_$period.log" "$view view passed"
 done
 
 if [ $status -eq 0 ]; then

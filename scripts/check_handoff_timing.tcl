@@ -1,5 +1,5 @@
-# sta -no_init -exit scripts/check_handoff_timing.tcl with HANDOFF, VIEW (func_ss, func_ff, shift_ss or shift_ff)
-# and WORK set in the environment
+# sta -no_init -exit scripts/check_handoff_timing.tcl with HANDOFF, VIEW (func_ss, func_ff, shift_ss or shift_ff),
+# CORE_PERIOD (ps) and WORK set in the environment
 set folder $::env(HANDOFF)
 set view $::env(VIEW)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -170,7 +170,7 @@ read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_verilog $wrapper
 link_design chip
 
-set period 943
+set period $::env(CORE_PERIOD)
 create_clock -name clk_core -period $period [get_ports clk_core]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_groups -asynchronous -group clk_core -group hclk

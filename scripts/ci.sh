@@ -23,8 +23,8 @@ step() {
   fi
 }
 
-# function: lock, design, bench and mutants
-step function make signoff-function
+# function: lock, design, bench and mutants, and beside them the bench at the faster grade
+step function make -j 2 signoff-function signoff-function-fast
 step bench-banks make bench-banks
 step xcheck make xcheck
 step xcheck-cases make xcheck-cases

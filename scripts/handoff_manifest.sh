@@ -27,7 +27,8 @@ describe() {
     acu_shift_ff.lib) echo "scan shift at 100 MHz with scan_en left free, so that it carries scan_en's checks, FF" ;;
     acu_ss.spef) echo "parasitics of the final routing from the kit's one set of RC rules, for the SS views" ;;
     acu_ff.spef) echo "the same extraction as acu_ss.spef, for the FF views" ;;
-    acu_func.sdc) echo "functional constraints as the final netlist is timed, port budgets referred to one register clock pin for both corners" ;;
+    acu_func.sdc) echo "functional constraints of the 1.06 GHz grade (clk_core 943 ps) as the final netlist is timed, port budgets referred to one register clock pin for both corners" ;;
+    acu_fast_func.sdc) echo "functional constraints of the 1.2 GHz grade (clk_core 833 ps), otherwise as acu_func.sdc" ;;
     acu_shift.sdc) echo "scan shift constraints as the final netlist is timed, scan_en held at 1" ;;
     slice/slice.tcl) echo "the slice script, which fixes the sorter, scan tree, bank and return flops in one band per operand bit" ;;
     slice/queries.tcl) echo "the queries that the slice script sources: sliced flops by name, band rows, the SRAM columns' edge" ;;
@@ -41,13 +42,16 @@ describe() {
   echo "========================"
   echo
   echo "Written by make handoff for run $run at commit $commit, on $(date -u '+%Y-%m-%d %H:%M UTC'), from the"
-  echo "final database alone. Timing figures that rest on the SRAM's typical-only model are estimates."
+  echo "final database alone. Timing figures that rest on the SRAM's typical-only model are estimates. One"
+  echo "layout serves both speed grades, 1.06 GHz (943 ps) and 1.2 GHz (833 ps), so every view serves both, but"
+  echo "for the functional constraints, of which each grade has its own. The Liberty views carry no clock period."
   echo
   echo "==================== ============= ==========================================================================="
   echo "File                 Bytes         Content"
   echo "==================== ============= ==========================================================================="
   for file in acu.gds acu.lef acu.def acu.v acu_lvs.v acu_func_ss.lib acu_func_ff.lib acu_shift_ss.lib \
-      acu_shift_ff.lib acu_ss.spef acu_ff.spef acu_func.sdc acu_shift.sdc slice/slice.tcl slice/queries.tcl; do
+      acu_shift_ff.lib acu_ss.spef acu_ff.spef acu_func.sdc acu_fast_func.sdc acu_shift.sdc slice/slice.tcl \
+      slice/queries.tcl; do
     test -s "$folder/$file"
     printf '%-20s %-13s %s\n' "$file" "$(stat -c %s "$folder/$file")" "$(describe "$file")"
   done

@@ -13,6 +13,7 @@ gds = "build/flow/handoff/acu.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/acu_func.sdc"]
+vars = { CORE_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
