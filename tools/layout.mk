@@ -75,7 +75,8 @@ finish: eco
 	$(LAYOUT_ECO_FLOW) do-gds
 	test -s $(LAYOUT_ECO)/6_final.def -a -s $(LAYOUT_ECO)/6_final.gds
 
-# Hand-off views from the final database alone. Each Liberty view is written in a session with one corner and
+# Hand-off views from the final database alone. One layout serves both speed grades, so one set of views
+# serves both, with the functional constraints written once for each grade's core period. Each Liberty view is written in a session with one corner and
 # from constraints without the outside driver, which would be counted into every arc. The shift views leave
 # scan_en free, so that they carry its checks. make handoff then reads the views back.
 LAYOUT_HANDOFF = $(LAYOUT_WORK)/handoff
@@ -95,10 +96,13 @@ handoff-views:
 	cp flow/slice.tcl flow/queries.tcl $(LAYOUT_HANDOFF)/slice/
 	ODB=$(LAYOUT_ECO)/6_final.odb OUT=$(abspath $(LAYOUT_HANDOFF)) $(LAYPNR) -threads 2 -exit flow/abstract.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
-	for mode in func shift; do \
-	  MODE=$$mode CORNERS="slow fast" SDC=constraints/acu_$$mode.sdc $(VIEWS) > $(HANDOFF_WORK)/$${mode}_sdc.log 2>&1 \
-	    || { tail -5 $(HANDOFF_WORK)/$${mode}_sdc.log; exit 1; }; \
+	for grade in acu:943 acu_fast:833; do \
+	  name=$${grade%:*}; \
+	  MODE=func CORNERS="slow fast" SDC=constraints/acu_func.sdc SDC_NAME=$${name}_func.sdc CORE_PERIOD=$${grade#*:} \
+	    $(VIEWS) > $(HANDOFF_WORK)/$${name}_func_sdc.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$${name}_func_sdc.log; exit 1; }; \
 	done
+	MODE=shift CORNERS="slow fast" SDC=constraints/acu_shift.sdc SDC_NAME=acu_shift.sdc $(VIEWS) \
+	  > $(HANDOFF_WORK)/shift_sdc.log 2>&1 || { tail -5 $(HANDOFF_WORK)/shift_sdc.log; exit 1; }
 	grep -v '^set_driving_cell' constraints/acu_func.sdc > $(HANDOFF_WORK)/func.sdc
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 1 \[get_ports scan_en\]' constraints/acu_shift.sdc \
 	  > $(HANDOFF_WORK)/shift.sdc

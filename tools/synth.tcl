@@ -27,7 +27,7 @@ set_dont_touch [get_cells *.u_icg]
 # A late derate 5% above the constraints' leaves room for the scan flops and for what layout loses.
 set_layout_estimate -figures {derate 0.05}
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # results
 report_results > $out_dir/results.txt
