@@ -203,10 +203,11 @@ verdict bands [expr {[llength $flops] > 0 && $outside == 0 && [llength [lsort -u
   "[llength $flops] sliced flops, $outside outside their band or not fixed"
 
 # scan chains from scan_in to scan_out, one clock each, balanced; repair may have put buffers or
-# inverters anywhere on a chain, so the next SI pin or scan_out is searched through a few of them
+# inverters anywhere on a chain, so the next SI pin or scan_out is searched through up to twelve of them
+# (hold repair put six between scan_in[9] and its first flop)
 proc scan_successor {net} {
   set level [list $net]
-  for {set depth 0} {$depth < 6 && [llength $level] > 0} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $level] > 0} {incr depth} {
     set next_level {}
     foreach net $level {
       foreach bterm [$net getBTerms] {
