@@ -12,4 +12,4 @@ r07-record,3b313f7,sign-off,46.8,0,8.6,424,0,7794,make signoff --record from a c
 r08-signoff,73460fe,sign-off,46.8,0,8.6,424,0,7794,closing make signoff from a clean checkout: SIGNOFF PASS (29 checks with record) and every own check; final DEF and views identical to r07; drop 1.19% VDD 1.37% VSS (estimate); SLVT 12.2%; 54621 placed cells
 r09-release,73460fe,release,46.8,0,8.6,424,0,7794,signoff run --release on r08 build: SIGNOFF PASS (29 checks; release true; nothing open); figures equal r08
 r10-profile-833,r08 build,sign-off database at 833 ps,-63.2,-24943,,,,,release 1.0 layout timed at 833 ps without repair: 1082 of 19570 endpoints fail by stage class (SRAM to B2 446; scan C1 to C2 166; sorter S3 to C1 147)
-f1-fast-attempt,45bd39c+318b162 (working tree),sign-off timing,32.6,0,5.6,129,0,,attempt 1 at 833 ps: synthesis high effort; SRAM clock from the tree's second level; second router call in place; 54553 placed cells; SLVT 17.7%; limit now the B2 loop; drop and power in r11
+f1-fast-attempt,45bd39c+318b162 (working tree),sign-off timing,32.6,0,5.6,129,,,attempt 1 at 833 ps: synthesis high effort; SRAM clock from the tree's second level; second router call in place; 54553 placed cells; SLVT 17.7%; limit now the B2 loop; router 0 violations; deck DRC drop and power in r11
