@@ -8,13 +8,19 @@ north edge, and its eight SRAMs stand in two columns along the east edge. The di
 core 1.08 um inside it on every side. Port functions and protocols are given in *ACU Interface*, and the design
 behind them in *ACU Specification*.
 
-Each figure below names the run that made it. Run r08 is the closing ``make signoff`` run from a clean checkout of
-commit 73460fe, which gave SIGNOFF PASS with the project's own checks passing, and the views of this hand-off are its
-own. Figures read from r08's final database by ``make handoff``, ``make clock-report`` or the floorplan check are
-named r08 too. Run r07 (commit 3b313f7, the same scripts and RTL) built a final DEF and Liberty views identical to
-r08's. Run r06 (commit ca87361) is the sign-off run of the earlier grid, which had M8 only over the SRAMs. Figures
-marked (est.) rest on the SRAM's typical-only timing model, which the constraints derate by 10% instead of 5%, or on
-its Liberty power.
+The macro comes in two speed grades, built from one netlist and one layout: acu with clk_core at 943 ps (1.06 GHz)
+and acu_fast at 833 ps (1.2 GHz), both at SS, 0.63 V and 100 C. The layout is closed at 833 ps, and each grade's
+sign-off times it at its own period. One set of views serves both grades, with functional constraints of its own for
+each (see Views).
+
+Each figure below names the run that made it. Run r08 is the closing ``make signoff`` run of release 1.0, from a
+clean checkout of commit 73460fe, which gave SIGNOFF PASS with the project's own checks passing. Its layout was
+closed at 943 ps for acu alone. The layout of this hand-off was synthesized, clocked and repaired for 833 ps, so
+r08's timing, clock, power and drop figures do not carry over to it and are not given here. Figures that rest only on
+the floorplan, pin, grid and slice scripts, which did not change, are given as r08 measured them, read from its final
+database by ``make handoff`` or the floorplan check. Run r07 (commit 3b313f7, the same scripts and RTL) built a final
+DEF and Liberty views identical to r08's. Figures marked (est.) rest on the SRAM's typical-only timing model, which
+the constraints derate by 10% instead of 5%, or on its Liberty power.
 
 
 Pins
@@ -78,46 +84,40 @@ is derived in *ACU Specification*, section Power grid and IR drop.
 The macro's drop was analysed with each strap fed along its whole length, so the chip's grid must join every strap
 along its length from the Pad layer, through V9, at a pitch of the chip's choosing. Feeding a strap only at its ends
 adds the drop along about 148 squares of M9, which the analysis leaves out. The drop limit of 3% per rail (21 mV at
-0.7 V) is shared between the two levels because their drops add.
+0.7 V) is shared between the two levels because their drops add, so the chip's share is 3% less the macro's drop at
+the grade that the chip uses.
 
-====== =============================== ============================== =========================================
-Rail   Macro's drop, r08 (est.)        Left for the chip of 3%        Deepest point, r08
-====== =============================== ============================== =========================================
-VDD    1.19% (8.3 mV)                  1.81% (12.7 mV)                SRAM of bank 5, (95.55, 57.84)
-VSS    1.37% (9.6 mV)                  1.63% (11.4 mV)                SRAM of bank 5, (95.55, 57.46)
-====== =============================== ============================== =========================================
+====== =============================== ===============================
+Rail   Macro's drop at 943 ps (est.)   Macro's drop at 833 ps (est.)
+====== =============================== ===============================
+VDD    (figure from run r11)           (figure from run r11)
+VSS    (figure from run r11)           (figure from run r11)
+====== =============================== ===============================
 
-On r08 the deepest standard cells are clock buffers, at 3.9 mV on both nets. The analysis took each cell's power
-from the testbench's sustained workload at the typical corner, 107.9 mW in all in r08 (est.), of which 67.2 mW is
-reported as macro power. The instance report gives each SRAM 5.9 mW, well above the 2.5 mW per SRAM that the
-specification assumes. The chip's own drop over the block must be analysed with the macro's currents and kept within
-the share left to it.
+The specification assumes 2.5 mW per SRAM at 943 ps and 2.83 mW at 833 ps, each at full read and write rate. On
+release 1.0's layout (r08, 943 ps) the analysis took each cell's power from the testbench's sustained workload at the
+typical corner, 107.9 mW in all (est.), of which 67.2 mW is reported as macro power, and the instance report gave
+each SRAM 5.9 mW, well above the specification's figure. That layout's deepest points were the SRAM of bank 5, at
+1.19% on VDD and 1.37% on VSS, and its deepest standard cells were clock buffers, at 3.9 mV on both nets. The chip's
+own drop over the block must be analysed with the macro's currents and kept within the share left to it.
 
 Clocks
 ======
 
-clk_core runs at 943 ps and hclk at 2 ns. The two are unrelated, and every path between them is a synchronized
-crossing inside the macro, so the chip needs no timing between them. No clock is generated or divided inside. The
-table gives each clock's insertion from its pin to the registers, the driver at the pin (BUFx2_ASAP7_75t_R)
-included, taken midway between early and late arrival, as the clock report of r08 measured it on the final
-extraction.
-
-======== ====== ========================== ============ ========== ==============================================
-Clock    Corner Insertion, registers       Mean         Skew       SRAM clock pins
-======== ====== ========================== ============ ========== ==============================================
-clk_core SS     206.7 to 237.1 ps          217.9 ps     30.4 ps    197.6 to 214.1 ps
-clk_core FF     115.9 to 140.5 ps          127.8 ps     24.6 ps    121.0 to 132.9 ps
-hclk     SS     142.7 to 153.2 ps          147.3 ps     10.5 ps
-hclk     FF     84.0 to 89.6 ps            87.4 ps      5.6 ps
-======== ====== ========================== ============ ========== ==============================================
+clk_core runs at 943 ps in acu and at 833 ps in acu_fast, and hclk at 2 ns in both. The two are unrelated, and every
+path between them is a synchronized crossing inside the macro, so the chip needs no timing between them. No clock is
+generated or divided inside. Each SRAM's clock pins have a buffer of their own, fed from the second level of the
+clk_core tree, so at SS the SRAMs are clocked about 100 ps ahead of the registers (est.), which the read path into B2
+needs at 833 ps (see *ACU Specification*, section Stage budget). The insertion does not depend on the grade. Each
+clock's insertion from its pin to the registers and to the SRAM clock pins, the driver at the pin
+(BUFx2_ASAP7_75t_R) included, taken midway between early and late arrival, with its mean and skew at SS and FF, is
+(figure from run r11), as ``make clock-report`` measures it on the final extraction.
 
 The Liberty views carry the insertion as clock tree path arcs on each clock pin. The port budgets count from the
 registers' mean arrival, so the chip's tree must reach the macro's clk_core pin earlier than the chip's own
-registers by the mean insertion. Counted from the pin instead, each output loses the insertion from its budget. On
-r08's SS view that leaves req_ready 8.4 ps and ret_lane_data[112] 24.4 ps short of their 470 ps budget, while the
-inputs gain as much. These two figures are the margins in the table below less the early end of the insertion
-(194.9 ps). The timing by hand that measured these shortfalls on r06 was not repeated on r08. In scan shift both
-clocks run at 10 ns.
+registers by the mean insertion. Counted from the pin instead, each output loses the insertion from its budget, while
+the inputs gain as much. An output whose margin in the table below is smaller than the early end of the insertion
+then falls short of its 470 ps budget. In scan shift both clocks run at 10 ns.
 
 Resets
 ======
@@ -141,30 +141,44 @@ The macro is closed with the budgets below at its ports, and the chip must meet 
 the mean clock arrival at the macro's registers. Each port is characterized with a BUFx2_ASAP7_75t_R driver and a
 5 fF load.
 
-========================= ======== =========== ============ ================ ======================================
-Ports                     Clock    Input delay Output delay Inside the macro Margin at SS, r08
-========================= ======== =========== ============ ================ ======================================
-req\_ inputs              clk_core 380 ps                   535 ps           90.9 ps (req_lane_valid[1])
-ret_credit                clk_core 470 ps                   445 ps           232.3 ps
-req_ready                 clk_core             470 ps       445 ps           186.5 ps
-ret\_ outputs             clk_core             470 ps       445 ps           170.5 ps (ret_lane_data[112])
-rst_core_n                clk_core 380 ps                   about 560 ps     not judged (asynchronous)
-AHB-Lite inputs, hresetn  hclk     1.0 ns                   960 ps
-AHB-Lite outputs          hclk                 1.0 ns       960 ps
+========================= ======== =========== ============ ================ ================
+Ports                     Clock    Input delay Output delay Inside, 943 ps   Inside, 833 ps
+========================= ======== =========== ============ ================ ================
+req\_ inputs              clk_core 380 ps                   535 ps           425 ps
+ret_credit                clk_core 470 ps                   445 ps           335 ps
+req_ready                 clk_core             470 ps       445 ps           335 ps
+ret\_ outputs             clk_core             470 ps       445 ps           335 ps
+rst_core_n                clk_core 380 ps                   about 560 ps     about 450 ps
+AHB-Lite inputs, hresetn  hclk     1.0 ns                   960 ps           960 ps
+AHB-Lite outputs          hclk                 1.0 ns       960 ps           960 ps
 every port in scan shift  its own  2.0 ns      2.0 ns
-========================= ======== =========== ============ ================ ======================================
+========================= ======== =========== ============ ================ ================
 
-The margins are the read-back's (``make handoff``) on r08's views. It places one macro in a chip, drives every input
-with BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view at 943 ps with 28 ps of
-setup uncertainty. Because the budgets count from the registers' mean arrival, which the view gives only as a range
-(194.9 to 252.0 ps at SS, driver included), each margin takes the worse end: the late end for inputs and the early end
-for outputs. The margins are therefore lower bounds. req_ready and every ret\_ output come from registers, and every
-req\_ input and ret_credit goes straight to a register or through the admission logic. rst_core_n reaches only its
+The budgets are the same in both grades, and the room inside the macro is the core period less the budget and the
+28 ps of setup uncertainty (see *ACU Specification*, section Other budgets). The margins below are the read-back's
+(``make handoff``) on the views of this hand-off. It places one macro in a chip, drives every input with
+BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view at 943 ps and at 833 ps with
+28 ps of setup uncertainty. A margin at 833 ps is 110 ps below the same port's margin at 943 ps, since the view and
+the budgets are the same.
+
+========================= ======================= =======================
+Ports                     Margin at SS, 943 ps    Margin at SS, 833 ps
+========================= ======================= =======================
+req\_ inputs              (figure from run r11)   (figure from run r11)
+ret_credit                (figure from run r11)   (figure from run r11)
+req_ready                 (figure from run r11)   (figure from run r11)
+ret\_ outputs             (figure from run r11)   (figure from run r11)
+========================= ======================= =======================
+
+Because the budgets count from the registers' mean arrival, which the view gives only as a range, each margin takes
+the worse end: the late end for inputs and the early end for outputs. The margins are therefore lower bounds.
+req_ready and every ret\_ output come from registers, and every req\_ input and ret_credit goes straight to a
+register or through the admission logic. rst_core_n is asynchronous, so its margin is not judged. It reaches only its
 synchronizer and has no hold check.
 
-Inside the macro, sign-off in r08 measured 46.8 ps of setup slack at SS (est., from an SRAM read) and 8.6 ps of hold
-slack at FF in functional mode, and 7.28 ns and 8.6 ps in shift. The worst setup path that passes no SRAM has 53.8 ps.
-Flat timing of the macro inside a chip, from acu.v and the SPEF, was not run.
+Inside the macro, each grade's sign-off times setup at SS and hold at FF in both modes on the layout of this hand-off
+(figure from run r11). Setup figures that pass an SRAM are estimates. Flat timing of the macro inside a chip, from
+acu.v and the SPEF, was not run.
 
 Scan
 ====
@@ -177,17 +191,26 @@ so a bit arrives at scan_out inverted once for each flop that it passed.
 scan_en high selects shift in every scan flop and drives the test enable of every one of the 58 clock gates, so that
 each gate passes its clock for the whole of shift whatever its functional enable. scan_en must be low in functional
 operation. Sign-off holds scan_en constant in both modes (0 in func, 1 in shift) and times shift with both clocks at
-10 ns. The switch of scan_en between shift and capture is not signed off. Freed and timed as a clk_core input with the
-request budget (380 ps at 943 ps, 0 ps at least), it met setup with 77.9 ps to spare at SS (worst at the clock gate
-of bank 2's B3 stage) and hold with 19.5 ps at FF, in the constraints session of ``make handoff`` on r08's database.
-A tester that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has ample
-margin. The shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
+10 ns. The switch of scan_en between shift and capture is not signed off. The session of ``make handoff`` that writes
+each grade's functional constraints frees scan_en and times it as a clk_core input with the request budget (380 ps,
+0 ps at least) at that grade's period. Its setup slack at SS and hold slack at FF are (figure from run r11). A tester
+that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has ample margin. The
+shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
 
 Views
 =====
 
 ``make handoff`` builds every view from the final database into ``build/flow/handoff``, with a MANIFEST.rst that
-names the run (make variable RUN) and the commit, and adds "with uncommitted changes" when the checkout had any.
+names the run (make variable RUN) and the commit, and adds "with uncommitted changes" when the checkout had any. One
+layout serves both grades, so every view serves both, except the functional constraints, of which each grade has
+its own. The Liberty views carry no clock period, and the chip times them at its grade's core period.
+
+=========== ================= ======================
+Grade       clk_core in func  Functional constraints
+=========== ================= ======================
+acu         943 ps (1.06 GHz) acu_func.sdc
+acu_fast    833 ps (1.2 GHz)  acu_fast_func.sdc
+=========== ================= ======================
 
 ==================== =================================================================================================
 File                 Content and assumptions
@@ -199,9 +222,10 @@ acu.lef              The abstract: size of the die, every signal pin on its edge
                      straps, obstructions over the die on M1 to M8 and the threshold implant layers.
 acu_func_ss.lib,     Functional mode (scan_en held at 0) at SS (0.63 V, 100 C) and FF, from the final extraction with
 acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a session with one corner loaded, from
-                     constraints without the outside driver, which would be counted into every arc. Arcs that pass
-                     an SRAM, and the minimum period (907 ps for clk_core at SS on r08), rest on the typical-only
-                     SRAM model (est.).
+                     constraints without the outside driver, which would be counted into every arc. The views
+                     carry no clock period, so they serve both grades. Arcs that pass an SRAM, and the minimum
+                     period of clk_core that the views give, rest on the typical-only SRAM model (est.). The
+                     minimum period at SS is (figure from run r11).
 acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
 acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
                      functional views have no arc on scan_en.
@@ -210,9 +234,12 @@ acu_lvs.v            The same netlist with every cell, fill, tap and decap cells
                      for the chip's LVS.
 acu_ss.spef,         One extraction of the final routing. The kit has one set of RC rules, so both files are the
 acu_ff.spef          same and are named for the corner whose Liberty view they go with.
-acu_func.sdc,        The constraints of each mode as the final netlist is timed, with the port budgets referred to one
-acu_shift.sdc        register clock pin near the mean arrival. One file serves both corners. Sign-off picks that pin
-                     at each corner on its own, so the pin may differ from sign-off's.
+acu_func.sdc         The functional constraints of acu as the final netlist is timed, with clk_core at 943 ps, the
+                     crossings bounded by 943 ps and the port budgets referred to one register clock pin near the
+                     mean arrival. One file serves both corners. Sign-off picks that pin at each corner on its own,
+                     so the pin may differ from sign-off's.
+acu_fast_func.sdc    The same for acu_fast, with clk_core at 833 ps and the crossings bounded by 833 ps.
+acu_shift.sdc        The scan shift constraints, written in the same way with both clocks at 10 ns, for both grades.
 acu.def              The final DEF, which sign-off reads.
 slice/               The slice script and the queries that it sources (see Slice script).
 ==================== =================================================================================================
@@ -220,7 +247,8 @@ slice/               The slice script and the queries that it sources (see Slice
 ``make handoff`` then reads the views back as the chip's team will: the abstract with the GDS in KLayout (every port
 a pin, names, layers, edges and order as the floorplan places them, the abstract's size equal to the die, each pin and
 strap present in the GDS, nothing on M9 beyond the straps) and each Liberty view in OpenSTA (every port, both clocks, a
-setup or hold arc at each input and a clock-to-output arc at each output, and the margins above). It prints a PASS or
+setup or hold arc at each input and a clock-to-output arc at each output, and the margins above, which it times on
+the functional SS view at both periods). It prints a PASS or
 FAIL line for each item and fails on any miss, a missing file or a line that it cannot read. htrans[0], which no
 register reads, has no arc in any view, and scan_en has none in the functional views. ``make handoff-cases`` shows the
 read-back fail on a pin moved to the east edge of the abstract and on a request input whose checks were taken out of
@@ -304,8 +332,10 @@ Known limits
 * The SRAM has only a typical timing view, so every figure that passes an SRAM is an estimate, and the kit gives it
   no layout, so the GDS holds an empty cell in its place. The chip's DRC and LVS of the SRAM area need the real
   macro.
-* The Liberty area (9,995 um\ :sup:`2` on r08) is the cells' area, not the die's (15,135 um\ :sup:`2`). Take the
-  size from the abstract.
+* The Liberty area is the cells' area (figure from run r11), not the die's (15,135 um\ :sup:`2`). Take the size
+  from the abstract.
+* The testbench checks the lengths of AHB-Lite transfers that send a command only with clk_core at 943 ps. At 833 ps
+  their upper lengths are derived, not measured (see *ACU Interface*, section AHB-Lite).
 * The switch of scan_en is timed above only outside sign-off, which holds scan_en in both modes.
 * The SPEF files come from one RC corner, the kit's only one.
 * The constraints refer the port budgets to one register for both corners, where sign-off picks one at each corner.
@@ -318,7 +348,7 @@ Rebuilding the views
 ====================
 
 From a clean checkout with the installed tools, ``make signoff`` rebuilds synthesis, layout, the ECO and every view,
-then runs sign-off and the project's checks, the read-back among them. On an existing final database:
+then runs sign-off for each grade and the project's checks, the read-back among them. On an existing final database:
 
 ========================== ============================================================================================
 Target                     Result
@@ -329,6 +359,8 @@ make handoff-cases         the read-back on its two bad inputs, which must fail
 make floorplan-image       doc/floorplan.png from the final DEF
 make bands-image           doc/bands.png from the final DEF
 make clock-report          the insertion and skew figures above, at SS and FF
+make worst-paths GRADE=G   five setup paths at SS and five hold paths at FF in func mode, and the worst of each in
+                           shift, for grade G (acu or acu_fast) at its period, from that grade's sign-off
 ========================== ============================================================================================
 
 LAYOUT_WORK moves the whole tree (default build/flow), so that a copy of a final database can be handed off without

@@ -25,7 +25,7 @@ resets is sampled on the rising edge of its clock.
 ===================== ========= ===== ========= =================================================================
 Name                  Direction Width Clock     Meaning
 ===================== ========= ===== ========= =================================================================
-clk_core              in        1               core clock, 943 ps
+clk_core              in        1               core clock, 943 ps (acu) or 833 ps (acu_fast) by speed grade
 rst_core_n            in        1     async     core reset, active low, asserted and released asynchronously
 req_valid             in        1     clk_core  a request beat is offered
 req_ready             out       1     clk_core  the ACU takes the beat offered in this cycle
@@ -202,12 +202,18 @@ offset, or write to a
 read-only register
 ========================== ================================== =========== ==================================
 
-The lengths of transfers that send a command hold at the nominal clock periods with no traffic, no reload ahead and no
-reset, and count the hclk cycles from the address phase to the edge at which the transfer completes. The spread comes
-from the phase of the two clocks and from synchronizer flops that resolve one edge late. A command that drains waits
-in addition until every beat in the pipeline has returned, at most about 70 clk_core cycles (35 hclk cycles) with
-eight beats of k = 8 ahead of it. A reload (see Resets) has priority over the transfer's command and may be ahead of
-it, with its own drain. No transfer waits more than 80 hclk cycles.
+The lengths of transfers that send a command count the hclk cycles from the address phase to the edge at which the
+transfer completes, with no traffic, no reload ahead and no reset. They were measured by the testbench with clk_core
+at 943 ps and hclk at 2 ns. The spread comes from the phase of the two clocks and from synchronizer flops that resolve
+one edge late. With clk_core at 833 ps the testbench does not check these lengths. The core's part of a command takes
+the same numbers of clk_core cycles at either period, each shorter at 833 ps, so the upper lengths of the table also
+bound the transfers at 833 ps. This bound is derived from the table, not measured, and the lower lengths may not hold
+at 833 ps.
+
+A command that drains waits in addition until every beat in the pipeline has returned, at most about 70 clk_core
+cycles (about 35 hclk cycles at 943 ps, fewer at 833 ps) with eight beats of k = 8 ahead of it. A reload (see
+Resets) has priority over the transfer's command and may be ahead of it, with its own drain. No transfer waits more
+than 80 hclk cycles in either grade.
 
 While the fabric sees CORE_IN_RESET, a transfer that needs the core gets an ERROR after its decide cycle and one
 more wait cycle, so its data phase takes four hclk cycles. A command

@@ -5,14 +5,17 @@ ACU Specification
 The ACU is the shader cluster's same-address combining atomic unit. Each clock cycle it takes one request beat of
 eight lanes, combines the lanes that hit the same 32-bit word, performs one read-modify-write per 64-bit row in
 eight SRAM banks, and returns every lane's fetched value in lane order over a credited link. Together the banks hold
-2,048 words of counters, histogram bins and reduction targets. The ACU is one flat hard macro in ASAP7, closed at
-943 ps (1.06 GHz) at the SS corner, 0.63 V and 100 C. Mode registers, event counters and a window for initializing
-words are reached over AHB-Lite on a separate fabric clock.
+2,048 words of counters, histogram bins and reduction targets. The ACU is one flat hard macro in ASAP7. Two speed
+grades are built from one RTL, one netlist and one layout: acu with the core clock at 943 ps (1.06 GHz) and acu_fast
+at 833 ps (1.2 GHz), both at the SS corner, 0.63 V and 100 C. The layout is closed at 833 ps, and each grade's
+sign-off times it at its own period. Mode registers, event counters and a window for initializing words are reached
+over AHB-Lite on a separate fabric clock.
 
 The ports, registers and link protocols are specified in *ACU Interface*. This document gives the design behind
 them, its clocking, its floorplan and the derivation of its sizes and margins. Figures marked (est.) rest on an
 estimate, such as the cell area before synthesis or the SRAM's typical-only timing view, and are replaced where they
-stand when a run measures them.
+stand when a run measures them. Figures that name run r08 were measured on the layout of release 1.0, which was
+closed at 943 ps for acu alone.
 
 Design
 ======
@@ -357,7 +360,8 @@ round trip                                                    3            5
 ============================================================= ============ ============
 
 In parallel, cmd_req low reaches the core's synchronizer output after 2 hclk and 3 clk_core cycles, which is shorter.
-The hresetn round trip is 3 x 2 + 5 x 0.943 = 10.7 ns, or 6 hclk cycles.
+The hresetn round trip is 3 x 2 + 5 x 0.943 = 10.7 ns at 943 ps and 3 x 2 + 5 x 0.833 = 10.2 ns at 833 ps, or 6
+hclk cycles in both grades.
 
 ============================================================= ============ ============
 Step, rst_core_n                                              hclk cycles  clk_core
@@ -371,34 +375,41 @@ cmd_req low at the core's synchronizer output                              3
 round trip                                                    4            8
 ============================================================= ============ ============
 
-The rst_core_n round trip is 4 x 2 + 8 x 0.943 = 15.5 ns, or 8 hclk cycles. It also covers cmd_ack low at the fabric
-(5 clk_core and 3 hclk cycles), the four ret_credit flops, which have no reset, and the one edge at which every valid
-bit, counter and command state clears. The minimum of 32 hclk cycles is four times the longer round trip. The drain of
-the pipeline is not part of either, because fabric_rst drops an unissued command instead of waiting for the drain,
-which can take about 70 clk_core cycles (66 ns) with eight beats of k = 8 in I to D. Both clocks must run during a
-reset, because every reset acts on clock edges.
+The rst_core_n round trip is 4 x 2 + 8 x 0.943 = 15.5 ns at 943 ps and 4 x 2 + 8 x 0.833 = 14.7 ns at 833 ps, or 8
+hclk cycles in both grades. It also covers cmd_ack low at the fabric (5 clk_core and 3 hclk cycles), the four
+ret_credit flops, which have no reset, and the one edge at which every valid bit, counter and command state clears.
+The minimum of 32 hclk cycles is four times the longer round trip. The drain of the pipeline is not part of either,
+because fabric_rst drops an unissued command instead of waiting for the drain, which can take about 70 clk_core
+cycles (66 ns at 943 ps, 58 ns at 833 ps) with eight beats of k = 8 in I to D. Both clocks must run during a reset,
+because every reset acts on clock edges.
 
 Clocks, scan and clock gating
 =============================
 
-========== ========= ========================= ============================== =========================
-Clock      Period    Uncertainty (setup/hold)  Drives                         Mode
-========== ========= ========================= ============================== =========================
-clk_core   943 ps    28 ps / 10 ps             every unit but acu_ahb         func
-hclk       2 ns      40 ps / 40 ps             acu_ahb                        func
-clk_core   10 ns     28 ps / 10 ps             scan shift                     shift
-hclk       10 ns     40 ps / 40 ps             scan shift                     shift
-========== ========= ========================= ============================== =========================
+========== ========= ========================= ============================== ==================================
+Clock      Period    Uncertainty (setup/hold)  Drives                         Mode and grade
+========== ========= ========================= ============================== ==================================
+clk_core   943 ps    28 ps / 10 ps             every unit but acu_ahb         func, acu
+clk_core   833 ps    28 ps / 10 ps             every unit but acu_ahb         func, acu_fast
+hclk       2 ns      40 ps / 40 ps             acu_ahb                        func, both grades
+clk_core   10 ns     28 ps / 10 ps             scan shift                     shift, both grades
+hclk       10 ns     40 ps / 40 ps             scan shift                     shift, both grades
+========== ========= ========================= ============================== ==================================
+
+The functional constraints read the core period in ps from the environment variable CORE_PERIOD, which has no
+default, so nothing is timed at a grade that was not chosen. Each grade's sign-off configuration sets it, and
+synthesis and layout run at 833 ps. Setup is timed at SS with 5% OCV and hold at FF in both grades.
 
 clk_core and hclk are asynchronous. The only paths between them are cmd_req into its synchronizer, the command
 payload into the core's copy, cmd_ack, core_in_reset, core_idle and the credit overflow flag into their synchronizers,
 the response data into the fabric's register, and hresetn into the core's reset synchronizer. Each is bounded by
 set_max_delay -ignore_clock_latency with set_false_path -hold, and none is a full false path. The bound is one core
-period (943 ps) for every crossing but hresetn, so a payload settles well before the two synchronizer edges of the
-request or acknowledge that guards it. hresetn gets one hclk period to the core's synchronizer. rst_core_n is
-asynchronous at the pin and reaches only its own synchronizer. It keeps a core input's 380 ps budget and is bounded
-by one core period in the same way. Hold is not checked on these paths, because the clocks are unrelated and the
-receiving side samples only after the synchronizer edges. scan_en is held at 0 in func mode.
+period of the grade (943 ps for acu, 833 ps for acu_fast) for every crossing but hresetn, so a payload settles well
+before the two synchronizer edges of the request or acknowledge that guards it. hresetn gets one hclk period to the
+core's synchronizer. rst_core_n is asynchronous at the pin and reaches only its own synchronizer. It keeps a core
+input's 380 ps budget and is bounded by one core period in the same way. Hold is not checked on these paths, because
+the clocks are unrelated and the receiving side samples only after the synchronizer edges. scan_en is held at 0 in
+func mode.
 
 After the floorplan every flop is swapped for a scan flop. After the first global placement the flops are stitched by
 location into 16 chains on clk_core and one on hclk, so no chain crosses a clock. ASAP7's scan flop has only a QN
@@ -492,11 +503,11 @@ names a packed two-dimensional register with one flattened index (r1_old[69] is 
 script finds the flops by name and takes the bit as the index modulo 32. The placed database must show every such
 flop inside its own band.
 
-The bands of the final layout (r08) follow these estimates except for the control band, which took 196 rows (48.60 to
-101.52 um) because 6,272 of the 9,022 flops are sliced, and each bit kept its 11 rows. The figure below shows bands 0
-to 5 of r08 from the west edge to the SRAM block, drawn by ``make bands-image``. The sliced flops are coloured by bit,
-and the label under each column names the stages whose flops stand there. The return stages share the columns of I and
-of the bank stages.
+The bands of release 1.0's layout (r08) follow these estimates except for the control band, which took 196 rows
+(48.60 to 101.52 um) because 6,272 of the 9,022 flops are sliced, and each bit kept its 11 rows. The figure below
+shows bands 0 to 5 of r08 from the west edge to the SRAM block, drawn by ``make bands-image``. The sliced flops are
+coloured by bit, and the label under each column names the stages whose flops stand there. The return stages share
+the columns of I and of the bank stages.
 
 
 .. image:: bands.png
@@ -574,12 +585,21 @@ via stacks M9 to M4 over an SRAM (46 ohm each)      3.6 mA over 90 stacks (two s
 
 The rows' worst drop is thus about 2.7 mV (est.), 13% of the budget, and the SRAMs' about 1.9 mV (est.). The M9
 straps add nothing, since the chip feeds them along their whole length, and the chip's own drop down to them adds to
-the block's. The sign-off run r08 measured 8.3 mV (1.19%) on VDD and 9.6 mV (1.37%) on VSS, both at the SRAM of
-bank 5, with the worst standard cells, clock buffers, at 3.9 mV on both nets, as the checks on the layout of run g3
-had. With M8 only over the SRAMs the same checks had measured 1.52% and 2.59% (r06), the worst at the memory clock
-buffer of bank 6. Clock buffers draw more than the rows' mean. The SRAM nodes read more than the estimate, because
-the workload gives each SRAM 5.9 mW by its typical-only Liberty view rather than 2.5 mW, and the estimate leaves out
-the M5 straps and the SRAM's own M4 stripes. The memory grid now sets the block's worst drop.
+the block's.
+
+At 833 ps the specification assumes 2.83 mW per SRAM, the 2.5 mW scaled with the access rate by 943 / 833 = 1.13.
+The SRAM current becomes 4.04 mA on each net, and the drop of the via stacks over an SRAM 4.04 mA / 90 x 46 ohm =
+2.1 mV (est.). The logic's switching power grows in the same ratio and its leakage does not, so the rows' drop grows
+by at most 13%, to about 3.0 mV (est.), 14% of the budget.
+
+On release 1.0's layout the sign-off run r08 measured 8.3 mV (1.19%) on VDD and 9.6 mV (1.37%) on VSS, both at the
+SRAM of bank 5, with the worst standard cells, clock buffers, at 3.9 mV on both nets, as the checks on the layout of
+run g3 had. With M8 only over the SRAMs the same checks had measured 1.52% and 2.59% (r06), the worst at the memory
+clock buffer of bank 6. Clock buffers draw more than the rows' mean. The SRAM nodes read more than the estimate,
+because the workload gives each SRAM 5.9 mW by its typical-only Liberty view rather than 2.5 mW, and the estimate
+leaves out the M5 straps and the SRAM's own M4 stripes. The memory grid now sets the block's worst drop. On the
+layout that serves both grades, sign-off measured (figure from run r11) at 943 ps and (figure from run r11) at
+833 ps.
 
 The stacks stand in 21 columns, each about 0.15 um wide on M3 to M7: the 18 under the M9 straps, where every rail now
 has a stack of one net or the other, and three at the ends of the rows. The global router counts their pads against
@@ -592,26 +612,37 @@ Budgets
 Stage budget
 ------------
 
-====================================================== ========= =========
-Item                                                   LVT flops RVT flops
-====================================================== ========= =========
-clock period                                           943 ps    943 ps
-setup uncertainty                                      -28       -28
-5% derate, taken as 5% of the period                   -47       -47
-left for flops, logic and wire                         868       868
-scan flop clock-to-QN and setup at SS (SDFHx1)         -100      -135
-logic and wire in one stage                            768 ps    733 ps
-====================================================== ========= =========
+====================================================== =========== =========== =========== ===========
+Item                                                   LVT, 943 ps RVT, 943 ps LVT, 833 ps RVT, 833 ps
+====================================================== =========== =========== =========== ===========
+clock period                                           943 ps      943 ps      833 ps      833 ps
+setup uncertainty                                      -28         -28         -28         -28
+5% derate, taken as 5% of the period                   -47         -47         -42         -42
+left for flops, logic and wire                         868         868         763         763
+scan flop clock-to-QN and setup at SS (SDFHx1)         -100        -135        -100        -135
+logic and wire in one stage                            768 ps      733 ps      663 ps      628 ps
+====================================================== =========== =========== =========== ===========
 
 The flop figures are representative of 73 to 90 ps clock-to-QN with 23 to 26 ps setup in LVT, and 97 to 118 ps with
-32 to 36 ps in RVT. Every stage's logic and wire must fit in about 730 to 770 ps, depending on the flops' threshold
-voltage. With the slowest flops of each range the figures fall to 752 and 714 ps, so a stage near the limit uses LVT
-flops.
+32 to 36 ps in RVT. Every stage's logic and wire must fit in about 730 to 770 ps at 943 ps and in about 630 to 660 ps
+at 833 ps, depending on the flops' threshold voltage. With the slowest flops of each range the figures fall to 752
+and 714 ps at 943 ps and to 647 and 609 ps at 833 ps, so a stage near the limit uses LVT flops. The layout is closed
+at 833 ps, so the 833 ps columns bind. Timed at 943 ps, the same layout has 110 ps more on every setup path within
+clk_core, and its hold checks are the same in both grades.
 
 The SRAM read path is the tightest. The SRAM's clock to read data is 218 ps in its typical-only view, taken as 240 ps
-with a 10% derate (est.). That leaves 868 - 240 - 36 = 592 ps for up to about 150 um of wire, the forward select and
-the ALU in the cycle after B1 is loaded. The SRAM's 50 ps address and write setup (55 ps derated) is easily met from
-B0 and B2.
+with a 10% derate (est.). At 943 ps that leaves 868 - 240 - 36 = 592 ps for up to about 150 um of wire, the forward
+select and the ALU in the cycle after B1 is loaded, and at 833 ps it leaves 763 - 240 - 36 = 487 ps (est.).
+
+The SRAMs are therefore clocked ahead of the registers. Each SRAM's clock pins have a buffer of their own, 6 um west
+of the SRAM, fed from the second level of the clock tree below the clk_core pin, on the way to the nearest leaf
+buffer. At SS the SRAM's clock then arrives about 100 ps before the registers' (est.), and its read data leaves that
+much earlier, so the read path into B2 has about 487 + 100 = 587 ps (est.), close to the 592 ps above. The paths
+into the SRAM (address, write data and mask from B0 and B2) give the same time up against the SRAM's 50 ps setup
+(55 ps derated), and the earlier clock eases the SRAM inputs' hold. On release 1.0's layout, timed at 833 ps, the
+SRAM's clock arrived 27 ps after B2's registers, the read path into B2 missed by 63.2 ps and the paths into the SRAM
+had about 165 ps of setup slack (run r10, est.). On the layout that serves both grades, the paths into the SRAM have
+(figure from run r11) of setup slack at 833 ps.
 
 Other budgets
 -------------
@@ -620,15 +651,25 @@ Other budgets
 Budget            Figure
 ================= ================================================================================================
 ports             req\_ inputs 380 ps, ret_credit 470 ps, core outputs 470 ps, AHB-Lite 1.0 ns both ways, driver
-                  BUFx2_ASAP7_75t_R, load 5 fF. Inside the macro this leaves 943 - 380 - 28 = 535 ps for a request
-                  input, 445 ps for ret_credit and for a core output, and 960 ps for an AHB-Lite path.
+                  BUFx2_ASAP7_75t_R, load 5 fF, the same in both grades
 latency           14 cycles, 18 at most without bank contention
 throughput        one beat a cycle, up to eight row updates a cycle when rows spread over the banks
 credits           at least 24, at most 63
 cells             about 52,000 placed (est.), at most 104,000
 threshold voltage SLVT at most 28% of cells, LVT unrestricted
-power and IR      2.5 mW per SRAM, static drop within 3% on each rail
+power and IR      2.5 mW per SRAM at 943 ps and 2.83 mW at 833 ps, each at full read and write rate, static drop
+                  within 3% on each rail
 ================= ================================================================================================
+
+The port budgets leave the room below inside the macro, the period less the budget and the setup uncertainty.
+
+======================================= ========= ========= ==========================
+Path inside the macro                   At 943 ps At 833 ps Derivation
+======================================= ========= ========= ==========================
+request input                           535 ps    425 ps    period - 380 - 28
+ret_credit, or a core output            445 ps    335 ps    period - 470 - 28
+AHB-Lite input or output                960 ps    960 ps    2,000 - 1,000 - 40
+======================================= ========= ========= ==========================
 
 Protocol models
 ===============
