@@ -45,7 +45,8 @@ place-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_RESULTS)/3_place.odb.def IMAGE=$(LAYOUT_RESULTS)/3_place.png \
 	  openroad -exit flow/image.tcl
 
-.PHONY: cts grt route eco finish handoff-views handoff clock-report clock-report-cts clock-report-cases route-image
+.PHONY: cts grt route eco finish handoff-views handoff clock-report clock-report-cts clock-report-cases route-image \
+  timing-classes
 cts:
 	$(LAYOUT_STAGE) cts
 
@@ -145,3 +146,13 @@ clock-report-cases:
 route-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_ECO)/6_final.def IMAGE=$(LAYOUT_WORK)/layout.png IMAGE_HEIGHT=600 \
 	  openroad -exit flow/image.tcl
+
+# setup endpoints by pipeline stage on a saved stage of the flow, CLASS_STAGE 3_place (ideal clocks) or
+# 5_1_grt (global routes), counting those under THRESHOLD ps
+CLASS_STAGE ?= 5_1_grt
+THRESHOLD ?= 0
+
+timing-classes:
+	ODB=$(LAYOUT_RESULTS)/$(CLASS_STAGE).odb SDC=constraints/acu_func.sdc THRESHOLD=$(THRESHOLD) \
+	  $(if $(filter 3_place,$(CLASS_STAGE)),CLOCKS=ideal,GLOBAL_ROUTED=1) \
+	  $(LAYPNR) -threads 4 -exit scripts/timing_classes.tcl | sed -n '/^timing classes/,$$p'
