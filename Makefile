@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/acu.toml
 # functional constraints read the core period in ps from here, and each grade's sign-off sets its own.
 export CORE_PERIOD ?= 833
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths handoff-check handoff-cases \
+.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths timing-classes-signoff handoff-check handoff-cases \
   floorplan-image bands-image
 
 # the test command of the README
@@ -118,6 +118,11 @@ worst-paths:
 	done > $(WORST_PATHS).txt
 	echo "$(GRADE), clk_core $(GRADE_PERIOD) ps"
 	cat $(WORST_PATHS).txt
+
+# a grade's setup endpoints by pipeline stage on its sign-off database, counting those under THRESHOLD ps
+timing-classes-signoff:
+	SIGNOFF_OUT=$(GRADE_OUT) CORE_PERIOD=$(GRADE_PERIOD) THRESHOLD=$(THRESHOLD) SDC=constraints/acu_func.sdc \
+	  openroad -threads 4 -exit scripts/timing_classes.tcl | sed -n '/^timing classes/,$$p'
 
 # the hand-off views read back as the chip's team reads them, and the read-back's own bad inputs: a pin moved
 # to the east edge of the abstract, and a request input's checks taken out of the functional SS view
