@@ -7,7 +7,8 @@ requirements and the design. Each fault below was shown with a concrete failing 
 Specification* includes its fix. R1 to R9 came from the first review, and R10 to R12 from a second review of the
 corrected command channel and resets. R13 is the counterexample that the command handshake model found (see *ACU
 Specification*, section Protocol models). R14 to R19 were found in closure, in the power grid, the hand-off views,
-the specification's pin table and the testbench. A run named test=NAME is a run of the self-checking testbench selected by
+the specification's pin table and the testbench. R20 to R24 came from a review of the SRAM clock change for the
+1.2 GHz grade, by a reviewer given the requirements and the specification. A run named test=NAME is a run of the self-checking testbench selected by
 that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
 cases of R1 to R8. Every run is also repeated from random register and memory contents.
 
@@ -165,3 +166,37 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
      - A simulation model of the synchronizer wrappers, chosen by the testbench, delays an input change by one edge
        at random. The STATUS.IDLE check allows the third hclk edge that this adds.
      - test=credits, test=ahb and test=resets with reset=both, each with sync_late
+   * - R20
+     - The SRAM has only a typical timing view, and the constraints take its delays 10% late at SS. The kit's own
+       cells slow by 1.4 to 1.5 times from TT to SS. With the SRAM 1.5 times late the read into B2 misses by 22 to
+       39 ps at 833 ps, and passes by 71 to 88 ps at 943 ps.
+     - serious
+     - None in the layout yet, since no SS view of the SRAM exists. The risk is written down for the 1.2 GHz grade.
+       The paths into the SRAM keep 52 to 222 ps in the same what-if, so an earlier SRAM clock can buy margin.
+     - timing what-if on run f1's sign-off database (runs/f1-fast-attempt.rst)
+   * - R21
+     - The clock script and the documents said that the SRAMs run about 100 ps ahead of the registers. The tap
+       depends on the tree's depth, and on f1's tree the SRAMs' clock arrives at about 200 ps, with B2's registers.
+     - minor
+     - The script's comment and the documents give the measured arrival, not an intended advance.
+     - clock arrivals at the SRAM and B2 on f1's sign-off database, make clock-report on each closing run
+   * - R22
+     - The paths into the SRAM were said to give up the advance from about 165 ps of slack, and the SRAM's 50 ps
+       setup is not derated, since the constraints derate cell delays only.
+     - minor
+     - Measured instead: 77 to 246 ps of setup slack at 833 ps, and 52 to 222 ps with the SRAM's delays and checks
+       1.5 times late.
+     - run f1, same what-if
+   * - R23
+     - All eight SRAM clock buffers stand 6 um west of the western SRAMs, so the eastern SRAMs' buffers are about
+       18 um from their SRAM and their wire crosses the western SRAM.
+     - minor
+     - The specification says where they stand. The eastern and western SRAMs' clocks arrive within 0.2 ps of each
+       other (banks 0 and 5 at SS).
+     - run f1 clock arrivals
+   * - R24
+     - The case for the SRAM clock cited the SRAM inputs' hold, which an earlier SRAM clock can only help. The hold
+       that it spends is from the SRAM's read data to B2 at FF.
+     - minor
+     - Measured: hold from the SRAM at FF has 167 to 200 ps of slack, and into the SRAM 26 to 45 ps (f1).
+     - run f1, hold at FF

@@ -634,15 +634,17 @@ The SRAM read path is the tightest. The SRAM's clock to read data is 218 ps in i
 with a 10% derate (est.). At 943 ps that leaves 868 - 240 - 36 = 592 ps for up to about 150 um of wire, the forward
 select and the ALU in the cycle after B1 is loaded, and at 833 ps it leaves 763 - 240 - 36 = 487 ps (est.).
 
-The SRAMs are therefore clocked ahead of the registers. Each SRAM's clock pins have a buffer of their own, 6 um west
-of the SRAM, fed from the second level of the clock tree below the clk_core pin, on the way to the nearest leaf
-buffer. At SS the SRAM's clock then arrives about 100 ps before the registers' (est.), and its read data leaves that
-much earlier, so the read path into B2 has about 487 + 100 = 587 ps (est.), close to the 592 ps above. The paths
-into the SRAM (address, write data and mask from B0 and B2) give the same time up against the SRAM's 50 ps setup
-(55 ps derated), and the earlier clock eases the SRAM inputs' hold. On release 1.0's layout, timed at 833 ps, the
-SRAM's clock arrived 27 ps after B2's registers, the read path into B2 missed by 63.2 ps and the paths into the SRAM
-had about 165 ps of setup slack (run r10, est.). On the layout that serves both grades, the paths into the SRAM have
-(figure from run r11) of setup slack at 833 ps.
+Each SRAM's clock pins have a buffer of their own, in a column 6 um west of the western SRAMs, fed from the net two
+buffers below the clk_core pin on the way to the nearest leaf buffer. On release 1.0's layout, where the buffer was fed
+four levels above a leaf, the SRAM's clock arrived 27 ps after B2's registers at SS, and timed at 833 ps the read path
+into B2 missed by 63.2 ps while the paths into the SRAM had about 165 ps of setup slack (run r10, est.). On the tree of
+run f1 the SRAMs' clock arrives at about 200 ps at SS, within 2 ps of B2's registers, and the read path into B2 has
+48 to 65 ps of slack at 833 ps (est.). The paths into the SRAM (address, write data and mask from B0 and B2) keep 77
+to 246 ps against the SRAM's 50 ps setup, and its inputs' hold at FF 26 to 45 ps (f1, est.). The 10% derate on the
+SRAM's delays is the project's allowance for its typical-only view. The kit's own cells slow by 1.4 to 1.5 times from
+TT to SS, and with the SRAM's delays and checks taken 1.5 times late the read path into B2 misses by 22 to 39 ps at
+833 ps and passes by 71 to 88 ps at 943 ps (f1, a timing what-if, not a sign-off figure). The 1.2 GHz grade rests on
+the SRAM's SS behaviour more than the 1.06 GHz grade does.
 
 Other budgets
 -------------

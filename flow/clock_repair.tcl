@@ -33,11 +33,11 @@ while {[llength $nets] > 0} {
 }
 set leaves [lsort -unique $leaves]
 
-# Each memory's clock pins get a buffer of their own beside them, fed from the second level of the tree
-# on the way to the nearest leaf buffer, so that its load stays off the registers' leaves. The memories then
-# run about 100 ps ahead of the registers at SS. That is given to the read path through the bank's ALU, the
-# longest in the bank, and taken from the address and write paths, which have about 160 ps to spare. It also
-# spares the 50 ps of hold that the memory's inputs need.
+# Each memory's clock pins get a buffer of their own beside them, fed from the net two buffers below the
+# clock port on the way to the nearest leaf buffer, so that its load stays off the registers' leaves. On the
+# tree of run f1 that clocks the memories at about 200 ps at SS, with B2's registers. Taken four levels above
+# the leaf, as before, it had them 27 ps after B2 on release 1.0's tree, time that the read path through the
+# bank's ALU, the longest in the bank, needs. The memories' inputs keep the 50 ps of hold that they need.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set memories {}
 set west_edge [[$block getCoreArea] xMax]

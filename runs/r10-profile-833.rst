@@ -11,21 +11,21 @@ stage of its start and end. No repair or re-optimization was run.
     timing classes: sign-off run r08, extracted, propagated clocks, clk_core 833 ps, setup at SS
     endpoints 19570, failing 1082, worst -63.2 ps, tns -24943 ps
 
-==========================  =========  ==========  ==========================================================
-Start and end               Endpoints  Worst (ps)  Path
-==========================  =========  ==========  ==========================================================
-SRAM read to B2 new row           446       -63.2  forward select and bank ALU (estimate, through the SRAM)
-scan tree C1 to C2                166       -56.2  segmented scan, first level
-sorter S3 to scan C1              147       -51.9  last compare-exchange into the scan
-return R1 to R2                   120       -30.3  prefix applied to the old value
-scan tree C2 to C3                 87       -44.8  segmented scan, second level
-B2 loop                            65       -45.4  forward of the row just written into the next update
-return DL3 to R2                   44       -47.3  lane prefix into the result
-dispatch counters                   3       -20.0  row-update event count
-request ports to counters           2       -11.9  lane-valid event count
-dispatch to bank clock gate         1        -9.7  B0 enable
-command counters                    1        -5.1  lane counter
-==========================  =========  ==========  ==========================================================
+===========================  =========  ==========  ==========================================================
+Start and end                Endpoints  Worst (ps)  Path
+===========================  =========  ==========  ==========================================================
+SRAM read to B2 new row            446       -63.2  forward select and bank ALU (estimate, through the SRAM)
+scan tree C1 to C2                 166       -56.2  segmented scan, first level
+sorter S3 to scan C1               147       -51.9  last compare-exchange into the scan
+return R1 to R2                    120       -30.3  prefix applied to the old value
+scan tree C2 to C3                  87       -44.8  segmented scan, second level
+B2 loop                             65       -45.4  forward of the row just written into the next update
+return DL3 to R2                    44       -47.3  lane prefix into the result
+dispatch counters                    3       -20.0  row-update event count
+request ports to counters            2       -11.9  lane-valid event count
+dispatch to bank clock gate          1        -9.7  B0 enable
+command counters                     1        -5.1  lane counter
+===========================  =========  ==========  ==========================================================
 
 The failing count and the worst slack equal those of the starting profile. The return stage's 164 endpoints
 into R2 split here into R1 to R2 (120) and DL3 to R2 (44).
