@@ -11,62 +11,81 @@ initializing words. The specification is in `doc/spec.rst`, the ports and regist
 
 ## Targets and measured results
 
-Every figure comes from run r08, the closing `make signoff` from a clean checkout of commit 73460fe, unless
-the row names another source; `runs/` holds the table and a record of each run. The picture above is r08's
-final layout, drawn by `make floorplan-image`: the SRAM columns at the east edge, the sliced flops coloured by
-bit band, and the pin edges. Figures marked (estimate) rest on the SRAM's typical-only timing view or its
-Liberty power.
+The block comes in two speed grades from one RTL, one netlist and one layout: `acu` with clk_core at
+943 ps (1.06 GHz) and `acu_fast` at 833 ps (1.2 GHz). The layout is closed at 833 ps, and each grade's
+sign-off times it at its own period. Every figure below comes from run r11, `make signoff` from a clean
+checkout of commit 073b8e6 with `--record`, unless the row names another source; `runs/` holds the table
+and a record of each run. The picture above is r11's final layout, drawn by `make floorplan-image`: the
+SRAM columns at the east edge, the sliced flops coloured by bit band, and the pin edges. Figures marked
+(estimate) rest on the SRAM's typical-only timing view or its Liberty power.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +46.8 ps slack on a path from an SRAM read (estimate); +53.8 ps on the worst path without an SRAM | r08 sign-off, worst paths |
-| hold at FF (and SS, TT) | 10 ps uncertainty | +8.6 ps slack | r08 sign-off |
-| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; 85 crossings, each with its scheme | r08 sign-off |
-| scan shift mode | both clocks 10 ns | +7,282.7 ps setup at SS, +8.6 ps hold at FF; 17 chains shift a pattern in simulation | r08 sign-off, scan shift |
-| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | sdc and slack pass; margins at SS from the Liberty view: request inputs 90.9 ps, ret_credit 232.3 ps, req_ready 186.5 ps, return outputs 170.5 ps | r08 sign-off, hand-off read-back |
-| request to return latency, no bank contention | at most 18 cycles | 14 cycles | r08 bench, every run |
-| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | r08 bench test=workload |
-| outline | 1.5 times as tall as wide, 56% start | core 98.658 x 147.960 um (14,597 um2), aspect 1.4997, 56.0%; die 100.818 x 150.120 um (15,135 um2) | r08 floorplan check, frozen since r02 |
-| placed cells | about 52,000 (estimate) | 54,621 placed (41,235 at synthesis), 69.2% of the core | r08 sign-off |
-| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check and hand-off read-back pass | r08 |
-| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | r08 floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps and an M8 strap over every rail | r08 sign-off, floorplan check |
-| static IR drop, 2.5 mW per SRAM | 3% per rail | 1.19% VDD, 1.37% VSS, both at the SRAM of bank 5 (estimate: SRAM current from its Liberty power on the workload, 5.9 mW each, above the 2.5 mW assumed) | r08 sign-off |
-| SLVT share | at most 28% of cells | 12.2% (6,673 of 54,621) | r08 floorplan check |
-| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains, 58 clock gates | r08 |
-| clock tree | built, within sign-off's bars | clk_core insertion 206.7 to 237.1 ps at SS, skew 30.4 ps; port skew 16.3 ps (bar 47.2 ps); slew 15.8 ps | r08 clock report, sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules (36 of 176 windows), LVS and routing pass | r08 sign-off |
-| function | bench, coverage, mutants, gate simulation | 12 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 mutants; 24 of 24 gate-level items | r08 sign-off |
-| power | | 107.9 mW on test=workload at TT, 67.2 mW of it reported as macro power (estimate: SRAM power from its Liberty) | r08 sign-off |
+| target | specification | acu, 943 ps | acu_fast, 833 ps | source |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps or 833 ps, 28 ps uncertainty | +142.6 ps | +32.6 ps, on the B2 forwarding loop | r11 sign-off, worst paths |
+| hold at FF (and SS, TT) | 10 ps uncertainty | +5.6 ps | +5.6 ps | r11 sign-off |
+| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; every crossing with its scheme | same | r11 sign-off |
+| scan shift mode | both clocks 10 ns | +7,255.0 ps setup at SS, +5.6 ps hold at FF; 17 chains shift a pattern in simulation | same | r11 sign-off, scan shift |
+| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | margins at SS from the Liberty view: request inputs 142.3 ps, ret_credit 227.3 ps, req_ready 172.1 ps, return outputs 170.8 ps | 32.3, 117.3, 62.1 and 60.8 ps | r11 hand-off read-back |
+| request to return latency, no bank contention | at most 18 cycles | 14 cycles | 14 cycles | r11 bench, every run |
+| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | same | r11 bench test=workload |
+| outline | 1.5 times as tall as wide, 56% start | core 98.658 x 147.960 um (14,597 um2), aspect 1.4997, 56.0%; die 100.818 x 150.120 um (15,135 um2) | same layout | floorplan check, frozen since r02 |
+| placed cells | about 52,000 (estimate) | 54,553 placed (40,354 at synthesis) | same layout | r11 sign-off |
+| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check and hand-off read-back pass | same layout | r11, floorplan check at 886d60d |
+| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | same layout | floorplan check at 886d60d on r11's DEF |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps and an M8 strap over every rail | same layout | r11 sign-off |
+| static IR drop | 3% per rail; 2.5 mW per SRAM at 943 ps, 2.83 mW at 833 ps | 1.49% VDD, 1.76% VSS | 1.66% VDD, 1.97% VSS | r11 sign-off (estimate), worst at a clock buffer |
+| SLVT share | at most 28% of cells | 17.7% (9,671 of 54,553) | same layout | floorplan check at 886d60d on r11's DEF |
+| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains | same layout | r11 |
+| clock tree | built, within sign-off's bars | clk_core insertion 199.5 to 247.1 ps at SS, skew 47.6 ps; SRAM clock pins 180.7 to 202.2 ps; port skew 31.1 ps (bar 47.2 ps); slew 16.6 ps | port skew bar 41.7 ps | r11 clock report, sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules (36 of 176 windows), LVS and routing pass | same | r11 sign-off |
+| function | bench, coverage, mutants, gate simulation | 12 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 mutants; 24 of 24 gate-level items | the same at 833 ps | r11 sign-off |
+| power | | 107.9 mW on test=workload at TT (estimate) | 121.2 mW (estimate) | r11 sign-off |
 
 ## Status
 
-**Release 1.0 is commit 73460fe.** Run r08, `make signoff` from a clean checkout of that commit with an
-empty build folder, printed **SIGNOFF PASS** (29 checks, the record of runs/signoff.csv among them), and
-the project's own checks after it passed: outline, aspect and utilization, SLVT share, pin sides and
-order, every sliced flop in its band, the hand-off views read back, clock insertion and skew at SS and FF,
-the four-state reset check and the scan shift through all 17 chains of the final netlist. Run r09,
-`signoff run signoff/acu.toml --release` on r08's build, printed SIGNOFF PASS with the release bars and
-nothing open. The hand-off views are r08's (`make handoff`, see `doc/integration.rst`). Every figure in
-the table above comes from r08 at 73460fe; later commits change only documents and records.
+**Release 1.0 is commit 73460fe**, signed off at 943 ps by runs r08 and r09 (`runs/`). Its layout was
+closed at 943 ps alone.
 
-Closed: the specification's limits are met at every target, with the power grid on M8 and M9 across the
-core (an M8 strap over every rail, runs g1 to g3), and `signoff/pending` is empty.
+**Release 1.1 is in progress.** Run r11, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+073b8e6, built one layout closed at 833 ps and printed **SIGNOFF PASS** for both acu and acu_fast
+(28 checks each), and wrote both configurations' figures into runs/signoff.csv. The hand-off read-back
+at both periods, the clock report at SS and FF, the four-state reset check and the scan shift through all
+17 chains passed in the same run. Its floorplan check on the final DEF failed its three scan items,
+because the check followed a chain through six buffers at most and hold repair put six between
+scan_in[9] and its first flop. Commit 886d60d lets it follow twelve, and the check then passed every item
+on r11's DEF. The record run is not a closing run, since --record writes the record instead of comparing
+it. The closing `make signoff` from a clean checkout of the commit that holds this record, and
+`signoff run --release` on each grade's build, have not run yet.
+
+How the 1.2 GHz grade was closed: run r10 timed release 1.0's layout at 833 ps and found 1,082 of 19,570
+endpoints failing, worst -63.2 ps (SRAM read into B2, scan tree, sorter into the scan, return stage).
+Attempt f1 synthesized at 833 ps with high effort, clocked the SRAMs with B2's registers instead of 27 ps
+after them, and gave the router a second call in place where its first stopped with 350 violations. It
+closed at its first attempt with +32.6 ps. No stage was added, so the RTL, the 14-cycle latency and the
+bank pipeline are release 1.0's, and the testbench passes unchanged at both periods.
+
+Closed: every limit of the specification at both grades, in r11; `tb/pending` is empty.
 
 Open, each written down with its reason:
 
-- Two mutants survive: B3 left out of a bank's busy, and a window read forced to write its row back.
-  Both move STATUS.IDLE by one clk_core cycle after a window operation, within the lag that *ACU
-  Interface* allows, so no test that follows the interface can kill them, and no proof at the ports was
-  made (`tb/README.rst`). The SRAM write clock inverted is proved invisible at its bank's ports
-  (`tb/formal/prove.sh`), and bit 21 of LANES is caught by test=counters.
-- Figures that pass the SRAM rest on its typical-only timing view and its Liberty power, so the worst
-  setup path (+46.8 ps, from an SRAM read), power and the drop are estimates. The SRAM has no layout, so
-  DRC and LVS see it as its LEF.
-- The sign-off DRC deck ran on 36 of the die's 176 windows, as the command draws them. Four more draws
-  (seeds 2 to 5, runs/r09) passed too, but their overlap was not counted, so no run has covered every
-  window.
-- Global routing ends with 424 gcell edges over the adjusted capacity by one track, all with free
+- Release 1.1's closing run and its two --release runs.
+- Three mutants survive the draw, as in release 1.0: B3 left out of a bank's busy (16) and a window read
+  forced to write its row back (109) move STATUS.IDLE by one clk_core cycle after a window operation,
+  within the lag that *ACU Interface* allows, so no test that follows the interface can kill them, and no
+  proof at the ports was made (`tb/README.rst`). The SRAM write clock inverted (11) is proved invisible at
+  its bank's ports (`tb/formal/prove.sh`).
+- At 833 ps the locked testbench does not check the lengths of AHB-Lite command transfers in hclk
+  cycles, which it checks only near 943 ps. *ACU Interface* says so.
+- The SRAM has only a typical timing view, taken 10% late at SS. With its delays and checks 1.5 times
+  late, about what the kit's own cells lose from TT to SS, the read into B2 misses by 22 to 39 ps at
+  833 ps and passes at 943 ps (a timing what-if on f1's database, not a sign-off figure; review row
+  R20). Power and the drop rest on its Liberty power. The SRAM has no layout, so DRC and LVS see it as
+  its LEF.
+- Hold at FF is +5.6 ps, within the 4 to 6 ps by which flat timing at a chip's top can read hold
+  inside a block worse.
+- The sign-off DRC deck ran on 36 of the die's 176 windows, as the command draws them, and no run has
+  covered every window.
+- Global routing ends with 129 gcell edges over the adjusted capacity by one track, all with free
   tracks; detailed routing is clean.
 - The ECO stage repairs setup and hold, not slew.
 - The kit has no LVS deck, so the LVS check traces the GDS's metal and vias to the cells' pins and
@@ -86,15 +105,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/acu.toml --only lock,design,bench,coverage,mutants` (the testbench's
-runs, line and branch coverage, and the mutants), the testbench at 4 to 7 banks, the four-state reset
+runs, line and branch coverage, and the mutants) and beside it the testbench at 833 ps
+(`signoff/acu_fast.toml --only lock,design,bench`), the testbench at 4 to 7 banks, the four-state reset
 check and its bad input, synthesis, the flow through placement with its checks, equivalence of the
-placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check with
+placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs. A clean clone of
-af4cd3c ran it in 20.4 minutes with an empty HOME, every step passing. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+c7a56e2 ran it in 26.9 minutes with an empty HOME, every step passing. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
-`make signoff` (everything from a clean checkout to GDS, then the sign-off command and the project's own
-checks). `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
+`make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
+project's own checks), `make worst-paths GRADE=acu_fast` and `make timing-classes-signoff GRADE=acu_fast`
+(a grade's worst paths and its setup endpoints by pipeline stage). `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
 It also needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and
@@ -107,12 +128,12 @@ lists with their versions and the steps that each runs.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/ | the reference model, the SRAM's simulation model and the protocol models |
-| tb/ | the self-checking testbench |
+| tb/ | the self-checking testbench and the list of open items (`tb/pending`) |
 | constraints/ | the functional and scan-shift constraints |
 | flow/ | the flow's settings and Tcl hooks (floorplan, pins, grid, scan, slice, clock tree, routing, ECO) |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks and the CI step runner |
-| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| signoff/ | the sign-off configurations of both grades and the specification's limits |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, design review and integration notes |
 | tests/cases/ | the bad inputs on which the project's own checks are seen to fail |
