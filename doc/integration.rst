@@ -87,12 +87,12 @@ adds the drop along about 148 squares of M9, which the analysis leaves out. The 
 0.7 V) is shared between the two levels because their drops add, so the chip's share is 3% less the macro's drop at
 the grade that the chip uses.
 
-====== =============================== ===============================
-Rail   Macro's drop at 943 ps (est.)   Macro's drop at 833 ps (est.)
-====== =============================== ===============================
-VDD    (figure from run r11)           (figure from run r11)
-VSS    (figure from run r11)           (figure from run r11)
-====== =============================== ===============================
+====== ==================================== ====================================
+Rail   Macro's drop at 943 ps, r11 (est.)   Macro's drop at 833 ps, r11 (est.)
+====== ==================================== ====================================
+VDD    1.49% (10.4 mV)                      1.66% (11.6 mV)
+VSS    1.76% (12.3 mV)                      1.97% (13.8 mV)
+====== ==================================== ====================================
 
 The specification assumes 2.5 mW per SRAM at 943 ps and 2.83 mW at 833 ps, each at full read and write rate. On
 release 1.0's layout (r08, 943 ps) the analysis took each cell's power from the testbench's sustained workload at the
@@ -111,7 +111,16 @@ clk_core pin, so that at SS the SRAMs are clocked with B2's registers, which the
 (see *ACU Specification*, section Stage budget). The insertion does not depend on the grade. Each
 clock's insertion from its pin to the registers and to the SRAM clock pins, the driver at the pin
 (BUFx2_ASAP7_75t_R) included, taken midway between early and late arrival, with its mean and skew at SS and FF, is
-(figure from run r11), as ``make clock-report`` measures it on the final extraction.
+given below as ``make clock-report`` measured it on the final extraction of run r11.
+
+======== ====== ========================== ============ ========== ==============================================
+Clock    Corner Insertion, registers       Mean         Skew       SRAM clock pins
+======== ====== ========================== ============ ========== ==============================================
+clk_core SS     199.5 to 247.1 ps          216.0 ps     47.6 ps    180.7 to 202.2 ps
+clk_core FF     111.1 to 143.8 ps          123.0 ps     32.8 ps    109.9 to 131.4 ps
+hclk     SS     147.5 to 151.1 ps          149.8 ps     3.6 ps
+hclk     FF     85.2 to 92.6 ps            88.8 ps      7.4 ps
+======== ====== ========================== ============ ========== ==============================================
 
 The Liberty views carry the insertion as clock tree path arcs on each clock pin. The port budgets count from the
 registers' mean arrival, so the chip's tree must reach the macro's clk_core pin earlier than the chip's own
@@ -156,19 +165,19 @@ every port in scan shift  its own  2.0 ns      2.0 ns
 
 The budgets are the same in both grades, and the room inside the macro is the core period less the budget and the
 28 ps of setup uncertainty (see *ACU Specification*, section Other budgets). The margins below are the read-back's
-(``make handoff``) on the views of this hand-off. It places one macro in a chip, drives every input with
+(``make handoff``) in run r11, on the views of this hand-off. It places one macro in a chip, drives every input with
 BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view at 943 ps and at 833 ps with
 28 ps of setup uncertainty. A margin at 833 ps is 110 ps below the same port's margin at 943 ps, since the view and
 the budgets are the same.
 
-========================= ======================= =======================
-Ports                     Margin at SS, 943 ps    Margin at SS, 833 ps
-========================= ======================= =======================
-req\_ inputs              (figure from run r11)   (figure from run r11)
-ret_credit                (figure from run r11)   (figure from run r11)
-req_ready                 (figure from run r11)   (figure from run r11)
-ret\_ outputs             (figure from run r11)   (figure from run r11)
-========================= ======================= =======================
+========================= ============================== ==============================
+Ports                     Margin at SS, 943 ps           Margin at SS, 833 ps
+========================= ============================== ==============================
+req\_ inputs              142.3 ps (req_valid)           32.3 ps (req_valid)
+ret_credit                227.3 ps                       117.3 ps
+req_ready                 172.1 ps                       62.1 ps
+ret\_ outputs             170.8 ps (ret_lane_data[239])  60.8 ps (ret_lane_data[239])
+========================= ============================== ==============================
 
 Because the budgets count from the registers' mean arrival, which the view gives only as a range, each margin takes
 the worse end: the late end for inputs and the early end for outputs. The margins are therefore lower bounds.
@@ -176,9 +185,19 @@ req_ready and every ret\_ output come from registers, and every req\_ input and 
 register or through the admission logic. rst_core_n is asynchronous, so its margin is not judged. It reaches only its
 synchronizer and has no hold check.
 
-Inside the macro, each grade's sign-off times setup at SS and hold at FF in both modes on the layout of this hand-off
-(figure from run r11). Setup figures that pass an SRAM are estimates. Flat timing of the macro inside a chip, from
-acu.v and the SPEF, was not run.
+Inside the macro, each grade's sign-off times setup at SS and hold at FF in both modes on the layout of this hand-off.
+The worst slacks of run r11 are given below. Setup figures that pass an SRAM are estimates. The worst setup path in
+func mode runs within the B2 loop of bank 5 in both grades and passes no SRAM. Flat timing of the macro inside a
+chip, from acu.v and the SPEF, was not run.
+
+=========== ======= ============= ============
+Grade       Mode    Setup at SS   Hold at FF
+=========== ======= ============= ============
+acu         func    142.6 ps      5.6 ps
+acu         shift   7,255.0 ps    5.6 ps
+acu_fast    func    32.6 ps       5.6 ps
+acu_fast    shift   7,255.0 ps    5.6 ps
+=========== ======= ============= ============
 
 Scan
 ====
@@ -193,9 +212,10 @@ each gate passes its clock for the whole of shift whatever its functional enable
 operation. Sign-off holds scan_en constant in both modes (0 in func, 1 in shift) and times shift with both clocks at
 10 ns. The switch of scan_en between shift and capture is not signed off. The session of ``make handoff`` that writes
 each grade's functional constraints frees scan_en and times it as a clk_core input with the request budget (380 ps,
-0 ps at least) at that grade's period. Its setup slack at SS and hold slack at FF are (figure from run r11). A tester
-that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has ample margin. The
-shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
+0 ps at least) at that grade's period. In run r11 its setup slack at SS was 150.2 ps at 943 ps and 40.2 ps at
+833 ps, both at the test enable of the clock gate u_return.u_gate_dl0, and its hold slack at FF was 25.7 ps at both
+periods. A tester that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has
+ample margin. The shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
 
 Views
 =====
@@ -225,7 +245,7 @@ acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a sess
                      constraints without the outside driver, which would be counted into every arc. The views
                      carry no clock period, so they serve both grades. Arcs that pass an SRAM, and the minimum
                      period of clk_core that the views give, rest on the typical-only SRAM model (est.). The
-                     minimum period at SS is (figure from run r11).
+                     minimum period at SS is 812.3 ps in the views of run r11.
 acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
 acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
                      functional views have no arc on scan_en.
@@ -332,8 +352,8 @@ Known limits
 * The SRAM has only a typical timing view, so every figure that passes an SRAM is an estimate, and the kit gives it
   no layout, so the GDS holds an empty cell in its place. The chip's DRC and LVS of the SRAM area need the real
   macro.
-* The Liberty area is the cells' area (figure from run r11), not the die's (15,135 um\ :sup:`2`). Take the size
-  from the abstract.
+* The Liberty area is the cells' area (10,060 um\ :sup:`2` in the views of run r11), not the die's
+  (15,135 um\ :sup:`2`). Take the size from the abstract.
 * The testbench checks the lengths of AHB-Lite transfers that send a command only with clk_core at 943 ps. At 833 ps
   their upper lengths are derived, not measured (see *ACU Interface*, section AHB-Lite).
 * The switch of scan_en is timed above only outside sign-off, which holds scan_en in both modes.

@@ -597,9 +597,10 @@ SRAM of bank 5, with the worst standard cells, clock buffers, at 3.9 mV on both 
 run g3 had. With M8 only over the SRAMs the same checks had measured 1.52% and 2.59% (r06), the worst at the memory
 clock buffer of bank 6. Clock buffers draw more than the rows' mean. The SRAM nodes read more than the estimate,
 because the workload gives each SRAM 5.9 mW by its typical-only Liberty view rather than 2.5 mW, and the estimate
-leaves out the M5 straps and the SRAM's own M4 stripes. The memory grid now sets the block's worst drop. On the
-layout that serves both grades, sign-off measured (figure from run r11) at 943 ps and (figure from run r11) at
-833 ps.
+leaves out the M5 straps and the SRAM's own M4 stripes. On that layout the memory grid set the block's worst drop.
+On the layout that serves both grades, sign-off in run r11 measured 10.4 mV (1.49%) on VDD and 12.3 mV (1.76%) on
+VSS at 943 ps, and 11.6 mV (1.66%) and 13.8 mV (1.97%) at 833 ps (est.). At both periods the worst node of each net
+is the clock buffer clkbuf_0__09573_ at x = 55.8 um near the die's middle height, not an SRAM.
 
 The stacks stand in 21 columns, each about 0.15 um wide on M3 to M7: the 18 under the M9 straps, where every rail now
 has a stack of one net or the other, and three at the ends of the rows. The global router counts their pads against
