@@ -13,14 +13,15 @@ and acu_fast at 833 ps (1.2 GHz), both at SS, 0.63 V and 100 C. The layout is cl
 sign-off times it at its own period. One set of views serves both grades, with functional constraints of its own for
 each (see Views).
 
-Each figure below names the run that made it. Run r08 is the closing ``make signoff`` run of release 1.0, from a
-clean checkout of commit 73460fe, which gave SIGNOFF PASS with the project's own checks passing. Its layout was
-closed at 943 ps for acu alone. The layout of this hand-off was synthesized, clocked and repaired for 833 ps, so
-r08's timing, clock, power and drop figures do not carry over to it and are not given here. Figures that rest only on
-the floorplan, pin, grid and slice scripts, which did not change, are given as r08 measured them, read from its final
-database by ``make handoff`` or the floorplan check. Run r07 (commit 3b313f7, the same scripts and RTL) built a final
-DEF and Liberty views identical to r08's. Figures marked (est.) rest on the SRAM's typical-only timing model, which
-the constraints derate by 10% instead of 5%, or on its Liberty power.
+Each figure below names the run that made it. Run r11 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 073b8e6, which built the layout of this hand-off, closed at 833 ps, and gave SIGNOFF PASS for
+both acu and acu_fast. Its hand-off read-back, clock report, four-state reset check and scan shift passed. Its
+floorplan check on the final DEF failed only the scan items, since the check then followed a chain through six
+buffers at most, and the check of commit 886d60d passed every item on the same DEF. Run r08 is the closing run of
+release 1.0, from a clean checkout of commit 73460fe, whose layout was closed at 943 ps for acu alone. Figures that
+rest only on the floorplan, pin, grid and slice scripts, which did not change, are given as r08 measured them, read
+from its final database by ``make handoff`` or the floorplan check. Figures marked (est.) rest on the SRAM's
+typical-only timing model, which the constraints derate by 10% instead of 5%, or on its Liberty power.
 
 
 Pins
