@@ -10,7 +10,7 @@ SIGNOFF_CONFIG = signoff/acu.toml
 export CORE_PERIOD ?= 833
 
 .PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths timing-classes-signoff handoff-check handoff-cases \
-  floorplan-image bands-image
+  floorplan-image bands-image drc-windows drc-windows-cases
 
 # the test command of the README
 ci:
@@ -160,6 +160,22 @@ bands-image:
 	rm -f doc/bands.png
 	VIEW=bands IMAGE=doc/bands.png IMAGE_WIDTH=1400 $(FLOORPLAN_IMAGE) > $(HANDOFF_WORK)/bands_image.log 2>&1
 	test -s doc/bands.png
+
+# the distinct die windows that sign-off DRC runs of one GDS checked between them (DRC_DIRS: their drc folders),
+# and the count's bad inputs: a folder without clips and a clip that holds only the die's boundary
+DRC_DIRS ?= $(SIGNOFF_OUT)/drc
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIRS)
+
+drc-windows-cases:
+	rm -rf build/cases/drc_windows
+	mkdir -p build/cases/drc_windows/none build/cases/drc_windows/blank
+	$(PYTHON_EXE) tests/cases/drc_window_blank.py build/cases/drc_windows/blank/window0.gds
+	! $(PYTHON_EXE) scripts/drc_windows.py build/cases/drc_windows/none > build/cases/drc_windows/none.log 2>&1
+	grep '^FAIL .*no window clip' build/cases/drc_windows/none.log
+	! $(PYTHON_EXE) scripts/drc_windows.py build/cases/drc_windows/blank > build/cases/drc_windows/blank.log 2>&1
+	grep '^FAIL .*window is unknown' build/cases/drc_windows/blank.log
 
 # four-state reset check and its bad input
 xcheck:
