@@ -14,3 +14,4 @@ r09-release,73460fe,release,46.8,0,8.6,424,0,7794,signoff run --release on r08 b
 r10-profile-833,r08 build,sign-off database at 833 ps,-63.2,-24943,,,,,release 1.0 layout timed at 833 ps without repair: 1082 of 19570 endpoints fail by stage class (SRAM to B2 446; scan C1 to C2 166; sorter S3 to C1 147)
 f1-fast-attempt,45bd39c+318b162 (working tree),sign-off timing,32.6,0,5.6,129,,,attempt 1 at 833 ps: synthesis high effort; SRAM clock from the tree's second level; second router call in place; 54553 placed cells; SLVT 17.7%; limit now the B2 loop; router 0 violations; deck DRC drop and power in r11
 r11-record,073b8e6,sign-off,32.6 (acu_fast) 142.6 (acu),0,5.6,129,0,7859,make signoff --record from a clean checkout for both grades: SIGNOFF PASS acu and acu_fast (28 checks each; record written); floorplan check failed only its scan items (six-buffer search limit; passes at 886d60d); drop 1.49/1.76% (acu) 1.66/1.97% (acu_fast); power 107.9/121.2 mW (estimate); 54553 placed cells; SLVT 17.7%; DEF equal to f1
+w1-drc-windows,r11 build (073b8e6),sign-off DRC draws,,,,,0,,signoff --only drc with seeds 2 to 18 on r11's final GDS (geometry equal to r12's): every draw passed; 147 of 176 windows checked over 18 draws; the windows over the SRAM columns are almost never drawn
