@@ -13,9 +13,12 @@ and acu_fast at 833 ps (1.2 GHz), both at SS, 0.63 V and 100 C. The layout is cl
 sign-off times it at its own period. One set of views serves both grades, with functional constraints of its own for
 each (see Views).
 
-Each figure below names the run that made it. Run r11 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit 073b8e6, which built the layout of this hand-off, closed at 833 ps, and gave SIGNOFF PASS for
-both acu and acu_fast. Its hand-off read-back, clock report, four-state reset check and scan shift passed. Its
+Each figure below names the run that made it. This hand-off is release 1.1's, built by run r12, the closing
+``make signoff`` from a clean checkout of commit 746a7ea, whose MANIFEST names it: SIGNOFF PASS for both acu and
+acu_fast, with the record compared and every project check passing. Its layout equals r11's (DEF, netlist, LEF,
+SPEF and Liberty byte-identical, GDS of the same geometry), and so does every figure that both runs give. Run r11
+is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 073b8e6, which first built this layout,
+closed at 833 ps, and gave SIGNOFF PASS for both acu and acu_fast. Its hand-off read-back, clock report, four-state reset check and scan shift passed. Its
 floorplan check on the final DEF failed only the scan items, since the check then followed a chain through six
 buffers at most, and the check of commit 886d60d passed every item on the same DEF. Run r08 is the closing run of
 release 1.0, from a clean checkout of commit 73460fe, whose layout was closed at 943 ps for acu alone. Figures that
