@@ -16,3 +16,5 @@ f1-fast-attempt,45bd39c+318b162 (working tree),sign-off timing,32.6,0,5.6,129,,,
 r11-record,073b8e6,sign-off,32.6 (acu_fast) 142.6 (acu),0,5.6,129,0,7859,make signoff --record from a clean checkout for both grades: SIGNOFF PASS acu and acu_fast (28 checks each; record written); floorplan check failed only its scan items (six-buffer search limit; passes at 886d60d); drop 1.49/1.76% (acu) 1.66/1.97% (acu_fast); power 107.9/121.2 mW (estimate); 54553 placed cells; SLVT 17.7%; DEF equal to f1
 w1-drc-windows,r11 build (073b8e6),sign-off DRC draws,,,,,0,,signoff --only drc with seeds 2 to 18 on r11's final GDS (geometry equal to r12's): every draw passed; 147 of 176 windows checked over 18 draws; the windows over the SRAM columns are almost never drawn
 r12-closing,746a7ea,sign-off,32.6 (acu_fast) 142.6 (acu),0,5.6,129,0,7859,closing make signoff from a clean checkout for both grades: SIGNOFF PASS acu and acu_fast (29 checks each; record compared 18 of 18); every project check passed; layout equal to r11's; 7109 s
+r13-release-acu,746a7ea,release sign-off,142.6,0,5.6,129,0,7859,signoff run --release on r12's build for acu: SIGNOFF PASS with release true and no check unrun; figures equal r12's
+r14-release-acu_fast,746a7ea,release sign-off,32.6,0,5.6,129,0,7859,signoff run --release on r12's build for acu_fast: SIGNOFF PASS with release true and no check unrun; figures equal r12's
