@@ -13,49 +13,49 @@ initializing words. The specification is in `doc/spec.rst`, the ports and regist
 
 The block comes in two speed grades from one RTL, one netlist and one layout: `acu` with clk_core at
 943 ps (1.06 GHz) and `acu_fast` at 833 ps (1.2 GHz). The layout is closed at 833 ps, and each grade's
-sign-off times it at its own period. Every figure below comes from run r11, `make signoff` from a clean
-checkout of commit 073b8e6 with `--record`, unless the row names another source; `runs/` holds the table
-and a record of each run. The picture above is r11's final layout, drawn by `make floorplan-image`: the
+sign-off times it at its own period. Every figure below comes from run r12, the closing `make signoff`
+from a clean checkout of commit 746a7ea (release 1.1), unless the row names another source; r12 repeated
+the layout and every figure of run r11, the record run at 073b8e6. `runs/` holds the table and a record
+of each run. The picture above is r11's final layout, which r12 repeated, drawn by `make floorplan-image`: the
 SRAM columns at the east edge, the sliced flops coloured by bit band, and the pin edges. Figures marked
 (estimate) rest on the SRAM's typical-only timing view or its Liberty power.
 
 | target | specification | acu, 943 ps | acu_fast, 833 ps | source |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps or 833 ps, 28 ps uncertainty | +142.6 ps | +32.6 ps, on the B2 forwarding loop | r11 sign-off, worst paths |
-| hold at FF (and SS, TT) | 10 ps uncertainty | +5.6 ps | +5.6 ps | r11 sign-off |
-| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; every crossing with its scheme | same | r11 sign-off |
-| scan shift mode | both clocks 10 ns | +7,255.0 ps setup at SS, +5.6 ps hold at FF; 17 chains shift a pattern in simulation | same | r11 sign-off, scan shift |
-| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | margins at SS from the Liberty view: request inputs 142.3 ps, ret_credit 227.3 ps, req_ready 172.1 ps, return outputs 170.8 ps | 32.3, 117.3, 62.1 and 60.8 ps | r11 hand-off read-back |
-| request to return latency, no bank contention | at most 18 cycles | 14 cycles | 14 cycles | r11 bench, every run |
-| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | same | r11 bench test=workload |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps or 833 ps, 28 ps uncertainty | +142.6 ps | +32.6 ps, on the B2 forwarding loop | r12 sign-off, worst paths |
+| hold at FF (and SS, TT) | 10 ps uncertainty | +5.6 ps | +5.6 ps | r12 sign-off |
+| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; every crossing with its scheme | same | r12 sign-off |
+| scan shift mode | both clocks 10 ns | +7,255.0 ps setup at SS, +5.6 ps hold at FF; 17 chains shift a pattern in simulation | same | r12 sign-off, scan shift |
+| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | margins at SS from the Liberty view: request inputs 142.3 ps, ret_credit 227.3 ps, req_ready 172.1 ps, return outputs 170.8 ps | 32.3, 117.3, 62.1 and 60.8 ps | r12 hand-off read-back |
+| request to return latency, no bank contention | at most 18 cycles | 14 cycles | 14 cycles | r12 bench, every run |
+| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | same | r12 bench test=workload |
 | outline | 1.5 times as tall as wide, 56% start | core 98.658 x 147.960 um (14,597 um2), aspect 1.4997, 56.0%; die 100.818 x 150.120 um (15,135 um2) | same layout | floorplan check, frozen since r02 |
-| placed cells | about 52,000 (estimate) | 54,553 placed (40,354 at synthesis) | same layout | r11 sign-off |
-| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check and hand-off read-back pass | same layout | r11, floorplan check at 886d60d |
-| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | same layout | floorplan check at 886d60d on r11's DEF |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps and an M8 strap over every rail | same layout | r11 sign-off |
-| static IR drop | 3% per rail; 2.5 mW per SRAM at 943 ps, 2.83 mW at 833 ps | 1.49% VDD, 1.76% VSS | 1.66% VDD, 1.97% VSS | r11 sign-off (estimate), worst at a clock buffer |
-| SLVT share | at most 28% of cells | 17.7% (9,671 of 54,553) | same layout | floorplan check at 886d60d on r11's DEF |
-| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains | same layout | r11 |
-| clock tree | built, within sign-off's bars | clk_core insertion 199.5 to 247.1 ps at SS, skew 47.6 ps; SRAM clock pins 180.7 to 202.2 ps; port skew 31.1 ps (bar 47.2 ps); slew 16.6 ps | port skew bar 41.7 ps | r11 clock report, sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules (36 of 176 windows), LVS and routing pass | same | r11 sign-off |
-| function | bench, coverage, mutants, gate simulation | 12 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 mutants; 24 of 24 gate-level items | the same at 833 ps | r11 sign-off |
-| power | | 107.9 mW on test=workload at TT (estimate) | 121.2 mW (estimate) | r11 sign-off |
+| placed cells | about 52,000 (estimate) | 54,553 placed (40,354 at synthesis) | same layout | r12 sign-off |
+| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check and hand-off read-back pass | same layout | r12 floorplan check and read-back |
+| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | same layout | r12 floorplan check |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps and an M8 strap over every rail | same layout | r12 sign-off |
+| static IR drop | 3% per rail; 2.5 mW per SRAM at 943 ps, 2.83 mW at 833 ps | 1.49% VDD, 1.76% VSS | 1.66% VDD, 1.97% VSS | r12 sign-off (estimate), worst at a clock buffer |
+| SLVT share | at most 28% of cells | 17.7% (9,671 of 54,553) | same layout | r12 floorplan check |
+| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains | same layout | r12 floorplan check |
+| clock tree | built, within sign-off's bars | clk_core insertion 199.5 to 247.1 ps at SS, skew 47.6 ps; SRAM clock pins 180.7 to 202.2 ps; port skew 31.1 ps (bar 47.2 ps); slew 16.6 ps | port skew bar 41.7 ps | r12 clock report, sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules on the 36 windows drawn (147 of 176 over 18 draws), LVS and routing pass | same | r12 sign-off; run w1 |
+| function | bench, coverage, mutants, gate simulation | 12 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 mutants; 24 of 24 gate-level items | the same at 833 ps | r12 sign-off |
+| power | | 107.9 mW on test=workload at TT (estimate) | 121.2 mW (estimate) | r12 sign-off |
 
 ## Status
 
 **Release 1.0 is commit 73460fe**, signed off at 943 ps by runs r08 and r09 (`runs/`). Its layout was
 closed at 943 ps alone.
 
-**Release 1.1 is in progress.** Run r11, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-073b8e6, built one layout closed at 833 ps and printed **SIGNOFF PASS** for both acu and acu_fast
-(28 checks each), and wrote both configurations' figures into runs/signoff.csv. The hand-off read-back
-at both periods, the clock report at SS and FF, the four-state reset check and the scan shift through all
-17 chains passed in the same run. Its floorplan check on the final DEF failed its three scan items,
-because the check followed a chain through six buffers at most and hold repair put six between
-scan_in[9] and its first flop. Commit 886d60d lets it follow twelve, and the check then passed every item
-on r11's DEF. The record run is not a closing run, since --record writes the record instead of comparing
-it. The closing `make signoff` from a clean checkout of the commit that holds this record, and
-`signoff run --release` on each grade's build, have not run yet.
+**Release 1.1 is commit 746a7ea**, both speed grades from one layout closed at 833 ps. Run r12,
+`make signoff RUN=r12` from a clean checkout of 746a7ea with build/ empty, printed **SIGNOFF PASS** for
+acu and for acu_fast (29 checks each, the record compared item by item) and every project check passed:
+the floorplan check on the final DEF, the hand-off read-back at both periods, the clock report at SS and
+FF, each grade's worst paths, the four-state reset check and the scan shift through all 17 chains. Then
+`signoff run --release` passed on that build for acu (run r13) and for acu_fast (run r14), nothing open.
+r12 repeated r11's layout (DEF, netlist and views byte-identical, GDS of the same geometry) and every
+figure that r11, the record run at 073b8e6, wrote into runs/signoff.csv. Commits after 746a7ea add
+records, documents and the DRC window count only.
 
 How the 1.2 GHz grade was closed: run r10 timed release 1.0's layout at 833 ps and found 1,082 of 19,570
 endpoints failing, worst -63.2 ps (SRAM read into B2, scan tree, sorter into the scan, return stage).
@@ -64,11 +64,11 @@ after them, and gave the router a second call in place where its first stopped w
 closed at its first attempt with +32.6 ps. No stage was added, so the RTL, the 14-cycle latency and the
 bank pipeline are release 1.0's, and the testbench passes unchanged at both periods.
 
-Closed: every limit of the specification at both grades, in r11; `tb/pending` is empty.
+Closed: every limit of the specification at both grades, in r12 and the release runs r13 and r14;
+`tb/pending` is empty.
 
 Open, each written down with its reason:
 
-- Release 1.1's closing run and its two --release runs.
 - Three mutants survive the draw, as in release 1.0: B3 left out of a bank's busy (16) and a window read
   forced to write its row back (109) move STATUS.IDLE by one clk_core cycle after a window operation,
   within the lag that *ACU Interface* allows, so no test that follows the interface can kill them, and no
@@ -83,8 +83,11 @@ Open, each written down with its reason:
   its LEF.
 - Hold at FF is +5.6 ps, within the 4 to 6 ps by which flat timing at a chip's top can read hold
   inside a block worse.
-- The sign-off DRC deck ran on 36 of the die's 176 windows, as the command draws them, and no run has
-  covered every window.
+- The sign-off DRC deck runs on 36 of the die's 176 windows, as the command draws them. Run w1 drew 17
+  more sets on the same geometry (seeds 2 to 18): every draw passed, and 147 distinct windows were
+  checked over the 18 draws. The draw almost never takes the windows over the SRAM columns, so the
+  routing and straps that cross the SRAMs there have not been through the deck (`make drc-windows`
+  counts them).
 - Global routing ends with 129 gcell edges over the adjusted capacity by one track, all with free
   tracks; detailed routing is clean.
 - The ECO stage repairs setup and hold, not slew.
@@ -115,7 +118,8 @@ outside CI; they need the Debian package rumur), `make layout` (the whole layout
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
 project's own checks), `make worst-paths GRADE=acu_fast` and `make timing-classes-signoff GRADE=acu_fast`
-(a grade's worst paths and its setup endpoints by pipeline stage). `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
+(a grade's worst paths and its setup endpoints by pipeline stage), `make drc-windows DRC_DIRS=...`
+(the distinct die windows that sign-off DRC draws of one GDS checked). `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
 It also needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and
