@@ -113,7 +113,7 @@ runs, line and branch coverage, and the mutants) and beside it the testbench at 
 check and its bad input, synthesis, the flow through placement with its checks, equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs. A clean clone of
-c7a56e2 ran it in 26.9 minutes with an empty HOME, every step passing. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+3d4930a ran it in 26.9 minutes (1,614 s) with an empty HOME, every step passing. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
