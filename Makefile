@@ -9,7 +9,10 @@ SIGNOFF_CONFIG = signoff/acu.toml
 # functional constraints read the core period in ps from here, and each grade's sign-off sets its own.
 export CORE_PERIOD ?= 833
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths timing-classes-signoff handoff-check handoff-cases \
+# The layout alone takes the SRAM's timing late (flow/config.mk); every other timing here is sign-off's own.
+unexport SRAM_LATE_DERATE
+
+.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
   floorplan-image bands-image drc-windows drc-windows-cases
 
 # the test command of the README
@@ -118,6 +121,48 @@ worst-paths:
 	done > $(WORST_PATHS).txt
 	echo "$(GRADE), clk_core $(GRADE_PERIOD) ps"
 	cat $(WORST_PATHS).txt
+
+# the banks' SRAM paths of a grade's sign-off run with the SRAM's delays and checks 1.5 times late at SS, one
+# timing session per corner, and the what-if's bad inputs: the SRAM's Liberty file left out of the run's list,
+# and a period that no bank's read meets
+SRAM_WHATIF ?= build/signoff/sram_whatif_$(GRADE)
+SRAM_WHATIF_CASES ?= build/cases/sram_whatif
+sram-whatif sram-whatif-cases: GRADE = acu_fast
+sram-whatif sram-whatif-cases: SIGNOFF_OUT = $(GRADE_OUT)
+
+sram-whatif:
+	mkdir -p $(SRAM_WHATIF)
+	rm -f $(SRAM_WHATIF)/SS.dict $(SRAM_WHATIF)/FF.dict
+	export SIGNOFF_OUT=$(SIGNOFF_OUT) CORE_PERIOD=$(GRADE_PERIOD) SDC=constraints/acu_func.sdc RESULTS=$(SRAM_WHATIF); \
+	CORNER=SS openroad -threads 4 -exit scripts/sram_whatif.tcl > $(SRAM_WHATIF)/SS.log 2>&1 & \
+	CORNER=FF openroad -threads 4 -exit scripts/sram_whatif.tcl > $(SRAM_WHATIF)/FF.log 2>&1 & \
+	wait
+	grep -h '^FAIL' $(SRAM_WHATIF)/SS.log $(SRAM_WHATIF)/FF.log || true
+	SIGNOFF_OUT=$(SIGNOFF_OUT) CORE_PERIOD=$(GRADE_PERIOD) RESULTS=$(SRAM_WHATIF) \
+	  openroad -threads 4 -exit scripts/sram_whatif.tcl > $(SRAM_WHATIF)/table.log 2>&1; status=$$?; \
+	sed -n '/^sign-off run/,$$p' $(SRAM_WHATIF)/table.log > $(SRAM_WHATIF).txt; \
+	grep -q '^sram what-if: ' $(SRAM_WHATIF).txt || { echo "sram what-if: FAIL, no table"; exit 1; }; \
+	echo "$(GRADE), clk_core $(GRADE_PERIOD) ps"; cat $(SRAM_WHATIF).txt; exit $$status
+
+sram-whatif-cases:
+	rm -rf $(SRAM_WHATIF_CASES)
+	mkdir -p $(SRAM_WHATIF_CASES)/no_view/timing/func/SS
+	ln -s $(abspath $(SIGNOFF_OUT))/layout $(abspath $(SIGNOFF_OUT))/parasitics $(SRAM_WHATIF_CASES)/no_view/
+	sed -f tests/cases/sram_whatif_no_view.sed $(SIGNOFF_OUT)/timing/func/SS/sta.tcl \
+	  > $(SRAM_WHATIF_CASES)/no_view/timing/func/SS/sta.tcl
+	! cmp -s $(SIGNOFF_OUT)/timing/func/SS/sta.tcl $(SRAM_WHATIF_CASES)/no_view/timing/func/SS/sta.tcl
+	! SIGNOFF_OUT=$(SRAM_WHATIF_CASES)/no_view CORE_PERIOD=$(GRADE_PERIOD) SDC=constraints/acu_func.sdc \
+	  RESULTS=$(SRAM_WHATIF_CASES)/no_view CORNER=SS openroad -threads 4 -exit scripts/sram_whatif.tcl \
+	  > $(SRAM_WHATIF_CASES)/no_view.log 2>&1
+	grep '^FAIL sram_whatif: no Liberty cell' $(SRAM_WHATIF_CASES)/no_view.log
+	export SIGNOFF_OUT=$(SIGNOFF_OUT) SDC=constraints/acu_func.sdc RESULTS=$(SRAM_WHATIF_CASES)/tight; \
+	CORNER=SS openroad -threads 4 -exit tests/cases/sram_whatif_tight_period.tcl > $(SRAM_WHATIF_CASES)/tight_SS.log 2>&1 & \
+	CORNER=FF openroad -threads 4 -exit tests/cases/sram_whatif_tight_period.tcl > $(SRAM_WHATIF_CASES)/tight_FF.log 2>&1 & \
+	wait
+	! SIGNOFF_OUT=$(SIGNOFF_OUT) RESULTS=$(SRAM_WHATIF_CASES)/tight \
+	  openroad -threads 4 -exit tests/cases/sram_whatif_tight_period.tcl > $(SRAM_WHATIF_CASES)/tight.log 2>&1
+	grep '^FAIL sram_whatif: bank .* read_b2' $(SRAM_WHATIF_CASES)/tight.log
+	grep '^sram what-if: FAIL' $(SRAM_WHATIF_CASES)/tight.log
 
 # a grade's setup endpoints by pipeline stage on its sign-off database, counting those under THRESHOLD ps
 timing-classes-signoff:

@@ -1,0 +1,1 @@
+/^set ::so::libs /s| "[^"]*/fakeregfile_128x64\.lib"||
