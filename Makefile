@@ -13,7 +13,7 @@ export CORE_PERIOD ?= 833
 unexport SRAM_LATE_DERATE
 
 .PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
-  floorplan-image bands-image drc-windows drc-windows-cases
+  floorplan-image bands-image spares-image drc-windows drc-windows-cases
 
 # the test command of the README
 ci:
@@ -199,6 +199,12 @@ floorplan-image:
 	rm -f doc/floorplan.png
 	VIEW=floorplan IMAGE=doc/floorplan.png IMAGE_HEIGHT=600 $(FLOORPLAN_IMAGE) > $(HANDOFF_WORK)/floorplan_image.log 2>&1
 	test -s doc/floorplan.png
+
+spares-image:
+	mkdir -p $(HANDOFF_WORK)
+	rm -f doc/spares.png
+	VIEW=spares IMAGE=doc/spares.png IMAGE_HEIGHT=600 $(FLOORPLAN_IMAGE) > $(HANDOFF_WORK)/spares_image.log 2>&1
+	test -s doc/spares.png
 
 bands-image:
 	mkdir -p $(HANDOFF_WORK)

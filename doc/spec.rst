@@ -513,6 +513,56 @@ the columns of I and of the bank stages.
 .. image:: bands.png
    :alt: bit bands 0 to 5 of the final layout, sliced flops coloured by bit
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late change of function can be made in metal alone (see *ACU
+Integration*, Metal-only ECO). They are placed between global and detailed placement by ``flow/spares.tcl``, in
+54 clusters on a grid of 6 columns by 9 rows, a pitch of 9.49 um east-west and 16.44 um north-south. The grid
+covers the west three quarters of the standard-cell area, up to the column of the bank stages' first flops. East
+of it lie the bank pipelines at the bands' east ends, where the global route overflows most, and no fixed cell is
+added there. Each cell takes the free site nearest its cluster's grid point that no fixed cell and no via stack of
+the grid covers, and is then fixed, so a cluster spreads over neighbouring rows where sliced flops crowd it.
+
+Late fixes in this design most often touch the compares and selects of the sorter and the scan, the bank ALU,
+the event counters and the register decode. Synthesis builds these from inverters (9,365 of 40,362 cells at
+r12), AND-OR and OR-AND gates (about 6,000), XOR and XNOR gates (1,420) and two-input gates, so each cluster
+holds the smallest of those kinds:
+
+=============== ============================ ======= ===================================================
+Kind            Cell                         Count   Use
+=============== ============================ ======= ===================================================
+nand2_0, _1     NAND2x1_ASAP7_75t_R          2       any function, with the inverters
+nor2_0, _1      NOR2x1_ASAP7_75t_R           2       any function, with the inverters
+inv_0, _1       INVx1_ASAP7_75t_R            2       polarity, and the QN of a flop
+buf             BUFx2_ASAP7_75t_R            1       a long or loaded new net
+ao21            AO21x1_ASAP7_75t_R           1       enable and select terms
+oa21            OA21x2_ASAP7_75t_R           1       enable and select terms
+ao22            AO22x1_ASAP7_75t_R           1       a two-way multiplexer
+xor2            XOR2x2_ASAP7_75t_R           1       compares, parity, an adder bit
+flop            DFFHQNx1_ASAP7_75t_R         1       a new state bit
+tie, tie_b      TIELOx1_ASAP7_75t_R          2       hold the inputs of the two halves low
+=============== ============================ ======= ===================================================
+
+That is 14 cells and 1.37 um\ :sup:`2` a cluster, 756 cells and 74.0 um\ :sup:`2` in all, 1.4% of the placed
+cells and 0.9% of their area. A cluster thus holds enough for a change of one register and a few gates, and
+about four clusters lie within 20 um of any cell west of the bank stages, and the nearest within 25 um of
+any bank stage. The spares are RVT cells, never SLVT, so their leakage stays
+low and the SLVT share is not spent on them.
+
+Every spare is named spare_N_KIND, N being the cluster. Its inputs are tied low by the tie cell of its half,
+and its outputs are open. The gates and the tie cells carry dont_touch, so repair leaves them alone. The spare
+flop does not, because the clock tree builder refuses a dont_touch flop, and it needs none: its D and its clock
+pin are tied low, so it stays off the clock tree and is no timing endpoint, and it is placed after the scan chains
+are stitched, so it is on none. When the ECO stage uses a spare flop, its clock pin is joined to the nearest
+leaf net of clk_core's free tree, and it stays off the scan chains. That flop is then not scanned until a later
+base-layer release restitches the chains, which is listed with the ECO.
+
+The figure shows the spare cells of run s10's final DEF, drawn by ``make spares-image``.
+
+.. image:: spares.png
+   :alt: spare cell clusters of the final layout, west of the bank stages
+
 Pins
 ----
 

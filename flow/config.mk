@@ -38,9 +38,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_straps.tcl
 
-# placement
+# placement, with the spare cells fixed between global and detailed placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/slice.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/spares.tcl
+export SPARE_GRID_EAST = 0.75
 # At 0.68 the bank and return columns came out too packed for the router to finish.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

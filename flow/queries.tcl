@@ -60,7 +60,7 @@ proc sliced_flops {block} {
 proc band_rows {block} {
   set flop_count 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flop_count
     }
   }

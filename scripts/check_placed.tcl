@@ -15,8 +15,22 @@ read_sdc $::env(SDC)
 check_setup -verbose
 log_end
 set handle [open $log_file]
-set timing_warnings [regexp -all -line {^(\[WARNING STA-[0-9]+\]|Warning:) } [read $handle]]
+set text [read $handle]
 close $handle
+
+# The spare flops have their clock pins tied low until an ECO uses them, so they alone may be unclocked.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+    incr spare_flops
+  }
+}
+set unclocked_spares [regexp -all -line {^  spare_[0-9]+_flop/CLK$} $text]
+if {[regexp -line {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $text -> unclocked] &&
+    $unclocked == $unclocked_spares && $unclocked == $spare_flops} {
+  regsub -line {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $text {} text
+}
+set timing_warnings [regexp -all -line {^(\[WARNING STA-[0-9]+\]|Warning:) } $text]
 if {$timing_warnings > 0} {
   error "constraints: $timing_warnings warnings, see $log_file"
 }

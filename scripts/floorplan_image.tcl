@@ -1,5 +1,5 @@
-# QT_QPA_PLATFORM=offscreen openroad -exit scripts/floorplan_image.tcl with DEF, IMAGE and VIEW (floorplan or
-# bands) set in the environment
+# QT_QPA_PLATFORM=offscreen openroad -exit scripts/floorplan_image.tcl with DEF, IMAGE and VIEW (floorplan,
+# bands or spares) set in the environment
 source [file join [file dirname [info script]] .. flow queries.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -24,6 +24,24 @@ proc microns {value} {
 # Highlights and labels exist only in the GUI, which runs this offscreen and closes again.
 proc draw {} {
   global block die bands flops
+
+  # spare cells alone
+  if {$::env(VIEW) eq "spares"} {
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 3
+      }
+    }
+    set options {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] in {ROUTING CUT}} {
+        lappend options -display_option [list Layers/[$layer getName] false]
+      }
+    }
+    lappend options -display_option {Misc/Instances/Names false} -display_option {Misc/Instances/Pins false}
+    save_image -resolution [expr {[microns [$die dy]] / $::env(IMAGE_HEIGHT)}] {*}$options $::env(IMAGE)
+    return
+  }
 
   # sliced flops in eight colours by bit, so that neighbouring bands differ
   foreach flop $flops {
