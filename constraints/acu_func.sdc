@@ -30,6 +30,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# The layout takes the SRAM's setup checks SRAM_CHECK_DERATE times late, so that the repair keeps the paths
+# into the SRAM whole if its real SS view is that much slower. Sign-off and the hand-off views leave it unset.
+if {[info exists ::env(SRAM_CHECK_DERATE)]} {
+  set_timing_derate -late $::env(SRAM_CHECK_DERATE) -cell_check [get_lib_cells */fakeregfile_128x64]
+}
+
 # port budgets from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

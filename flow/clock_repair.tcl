@@ -33,11 +33,12 @@ while {[llength $nets] > 0} {
 }
 set leaves [lsort -unique $leaves]
 
-# Each memory's clock pins get a buffer of their own beside them, fed from the net two buffers below the
-# clock port on the way to the nearest leaf buffer, so that its load stays off the registers' leaves. On the
-# tree of run f1 that clocks the memories at about 200 ps at SS, with B2's registers. Taken four levels above
-# the leaf, as before, it had them 27 ps after B2 on release 1.0's tree, time that the read path through the
-# bank's ALU, the longest in the bank, needs. The memories' inputs keep the 50 ps of hold that they need.
+# Each memory's clock pins get a buffer of their own beside them, so that their load stays off the
+# registers' leaves. Hung on a leaf net two buffers below the port, as in release 1.1, the memories were
+# clocked at about 200 ps at SS, with B2's registers, after 90 ps of wire from the leaf to the memory column.
+# The read into B2 then missed at 833 ps with the memory's delays taken 1.5 times late. The banks listed in
+# MEMORY_CLOCK_TRUNK now hang on a trunk of their own, a buffer beside the tree's root fed from the clock
+# port's net, which clocks them about 100 ps before B2's registers. The others keep the leaf feed.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set memories {}
 set west_edge [[$block getCoreArea] xMax]
@@ -46,6 +47,30 @@ foreach inst [$block getInsts] {
     lappend memories [list [$inst getName] $inst]
     set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
   }
+}
+set trunk_memories [expr {[info exists ::env(MEMORY_CLOCK_TRUNK)] ? $::env(MEMORY_CLOCK_TRUNK) : {}}]
+
+# the trunk's buffer stands beside the root buffer, on the port's net
+set trunk ""
+if {[llength $trunk_memories] > 0} {
+  set port_net [[$block findBTerm clk_core] getNet]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "memory clocks: no buffer on the clock port's net"
+  }
+  set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] memory_clock_trunk_buffer]
+  set trunk [odb::dbNet_create $block memory_clock_trunk]
+  $trunk setSigType CLOCK
+  [$trunk_buffer findITerm A] connect $port_net
+  [$trunk_buffer findITerm Y] connect $trunk
+  set location [$root getLocation]
+  $trunk_buffer setLocation [lindex $location 0] [expr {[lindex $location 1] + 2 * [[$root getMaster] getHeight]}]
+  $trunk_buffer setPlacementStatus PLACED
 }
 
 # The buffers stand 6 um west of the memories. Nearer, at the rows' east end where the rails are fed from
@@ -82,6 +107,9 @@ foreach memory [lsort -dictionary -index 0 $memories] {
     set chain [linsert $chain 0 $feed]
   }
   set feed [lindex $chain [expr {min($depth, [llength $chain] - 1)}]]
+  if {[regexp {g_bank\[([0-9]+)\]} [string map {\\ {}} [lindex $memory 0]] -> bank] && $bank in $trunk_memories} {
+    set feed $trunk
+  }
   set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
@@ -94,7 +122,10 @@ foreach memory [lsort -dictionary -index 0 $memories] {
   $buffer setPlacementStatus PLACED
   incr index
 }
-puts "memory clocks: $index memories hung on the register tree"
+if {$trunk ne "" && [llength [$trunk getITerms]] < 2} {
+  error "memory clocks: no memory on the trunk"
+}
+puts "memory clocks: $index memories hung on the tree, banks $trunk_memories on the trunk"
 global_connect
 detailed_placement
 

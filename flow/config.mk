@@ -18,6 +18,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SCAN_EN_FREE = 1
 export HOLD_SLACK_MARGIN = 10
 
+# The SRAM has a typical view only, which sign-off takes 1.1 times late, and the kit's own cells lose 1.4 to
+# 1.5 times from TT to SS. Its clock comes about 100 ps before B2's registers, and the paths into it lose that
+# time, so the layout takes its setup checks 1.5 times late. Its delays taken so late from placement on made the
+# repair rebuild the bank pipelines and overflow the route (runs s5 and s6), so only the repair on extracted
+# wires takes them so (ECO_SRAM_LATE_DERATE).
+export SRAM_CHECK_DERATE = 1.5
+
 # The estimate on global routes read the bank loop about 20 ps better than sign-off did, so repair before
 # detailed routing aims that much further.
 export SETUP_SLACK_MARGIN = 25
@@ -54,6 +61,7 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -s
   -sink_clustering_size 20 -sink_clustering_max_diameter 20 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/clock_repair.tcl
+export MEMORY_CLOCK_TRUNK = 0 1 2 3 4 5 6 7
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
@@ -66,6 +74,7 @@ export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
 # its margins are smaller than those before the route.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+export ECO_SRAM_LATE_DERATE = 1.5
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

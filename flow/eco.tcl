@@ -53,6 +53,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# The repair on extracted wires also takes the SRAM's delays ECO_SRAM_LATE_DERATE times late, so that the read
+# into B2 passes in the what-if of an SRAM as slow as the kit's own cells at SS. Earlier stages, on estimated
+# wires, rebuilt the bank pipelines for it and overflowed the route (runs s5 and s6).
+if {[info exists ::env(ECO_SRAM_LATE_DERATE)]} {
+  set_timing_derate -late $::env(ECO_SRAM_LATE_DERATE) -cell_delay [get_lib_cells */fakeregfile_128x64]
+  report_worst_slack -max
+}
+
 # cells as they stand, to find the nets that the round touches
 set before [dict create]
 foreach inst [$block getInsts] {
