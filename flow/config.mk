@@ -14,9 +14,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Scan enable stays free in the flow so that shift paths get hold repair too. Margins are in ps.
+# Scan enable stays free in the flow so that shift paths get hold repair too. Margins are in ps. Sign-off
+# read hold at FF 4 to 5 ps under the flow's margin, and the chip's flat timing can read a block's hold 4 to
+# 6 ps worse again, so the flow aims at 15 for 10 at sign-off.
 export SCAN_EN_FREE = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # The SRAM has a typical view only, which sign-off takes 1.1 times late, and the kit's own cells lose 1.4 to
 # 1.5 times from TT to SS. Its clock comes about 100 ps before B2's registers, and the paths into it lose that
@@ -73,7 +75,7 @@ export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
 # Repair on the routed database times extracted wires, which read hold within about 2 ps of sign-off, so
 # its margins are smaller than those before the route.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 12
 export ECO_SRAM_LATE_DERATE = 1.5
 
 # final report
