@@ -1,6 +1,7 @@
 # tool-specific recipes live in tools/; see tools/README.rst
 include tools/tools.mk
 include tools/layout.mk
+include tools/eco.mk
 include model/murphi/model.mk
 
 SIGNOFF_CONFIG = signoff/acu.toml
