@@ -350,6 +350,50 @@ same queries, finds every sliced flop, and fails unless each lies inside the row
 32 bits are present. On r08 it reported 6,272 sliced flops, none outside its band or unfixed. ``make
 check-floorplan-cases`` shows it fail on a database in which one flop of bit 5 was moved into the control band.
 
+Metal-only ECO
+==============
+
+From release 1.2 the base layers carry 54 clusters of spare cells (see *ACU Specification*, section Spare cells),
+so that a late change of function can be made after tape-out in metal and vias alone. The cells, their places and
+the layers inside them stay as released, and so do the pins, the abstract and the M8 and M9 grid.
+
+The chip's team asks for such an ECO with a patch against the released RTL (the commit that the hand-off's MANIFEST
+names), the reason for it, the speed grades that it must meet, and the testbench change that covers the new
+function. ``make eco-metal ECO_PATCH=PATCH ECO_START=FOLDER`` then runs the stage on the release's final database:
+
+#. The patch is applied to a copy of the RTL, which is synthesized with the release's script and settings.
+#. The equivalence checker pairs the registers of the released and the new netlist by name and names those whose
+   next state differs. An undecided point stops the stage.
+#. Each such register's cone is cut at register outputs, input ports and SRAM outputs, and is mapped onto the spare
+   kinds alone.
+#. Each mapped gate takes the nearest free spare of its kind within 40 um of its cone, and the changed register's D
+   pin is moved to the new logic. A new register takes a spare flop, whose clock pin is joined to the nearest leaf net
+   of clk_core's tree. No cell is added, removed, moved or resized, which the stage checks cell by cell.
+#. Only the touched nets are routed again, and the route must end without a violation.
+#. The result is written as a flow variant of its own, with its GDS, and the GDS is compared with the release's
+   layer by layer. The stage fails if any cell or base layer differs. ``make eco-metal-views`` then writes every
+   hand-off view from it.
+#. The new layout's netlist is proved equal to the patched RTL.
+
+The stage stops with ``eco: FAIL no free KIND spare within 40 um`` when a change needs more spares, or another kind,
+than stand within reach. The trial patch in ``tests/cases/eco_trial.patch`` and the patch that exceeds the spares,
+``tests/cases/eco_too_big.patch`` (``make eco-metal-cases``), show both outcomes.
+
+The chip's team receives the new GDS, DEF, netlist, SPEF, Liberty views and constraints with their MANIFEST, the list
+of changed layers, the proof against the patched RTL, and the report of the sign-off command under the ECO's own
+configuration (``signoff/acu_eco.toml``). That configuration keeps the base layers, the placement, the ports, pins,
+pin order and outline of the release under [frozen], proves the new netlist against the resynthesized patched RTL,
+and runs every timing, electrical, routing, DRC, LVS and grid check at the grade's limits. The trial changed M1 to
+M7 and V1 to V6, as an ECO of this kind will in general, since the spares' pins are on M1 and the router may use any
+signal layer. The testbench, coverage and mutant runs judge the released function, so for a new function they must
+first be extended by the testbench change that comes with the request. Before the new GDS is handed over, the
+sign-off run of the ECO's configuration must end with nothing failed, ``make handoff-check`` must pass on the new
+views, and both grades' timing must pass.
+
+A spare flop that an ECO uses is not on a scan chain, so the chip's test program loses that register's coverage
+until a later base-layer release restitches the chains. Its clock joins the tree, so the ECO's configuration must
+then drop clock_tree from [frozen] with a reason.
+
 Known limits
 ============
 

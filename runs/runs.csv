@@ -18,3 +18,14 @@ w1-drc-windows,r11 build (073b8e6),sign-off DRC draws,,,,,0,,signoff --only drc 
 r12-closing,746a7ea,sign-off,32.6 (acu_fast) 142.6 (acu),0,5.6,129,0,7859,closing make signoff from a clean checkout for both grades: SIGNOFF PASS acu and acu_fast (29 checks each; record compared 18 of 18); every project check passed; layout equal to r11's; 7109 s
 r13-release-acu,746a7ea,release sign-off,142.6,0,5.6,129,0,7859,signoff run --release on r12's build for acu: SIGNOFF PASS with release true and no check unrun; figures equal r12's
 r14-release-acu_fast,746a7ea,release sign-off,32.6,0,5.6,129,0,7859,signoff run --release on r12's build for acu_fast: SIGNOFF PASS with release true and no check unrun; figures equal r12's
+s1-spares-derate,d393c76 (working tree),global route,-282.8,,,676,,,spares over the whole cell area; hold margins 15/12; SRAM delays and checks 1.5x late in the flow; SRAM trunk left unused by a name match; stopped in detailed route
+s2-trunk,d393c76 (working tree),routed,-14.0,-66,13.4,366,0,,SRAM checks alone 1.5x in the flow; all SRAMs on a trunk from the clock port; GRT -156.0 ps from detoured nets at the band ends; flow's figures after the routed repair
+s3-no-spares,d393c76 (working tree),global route,-42.2,-733,,363,,,isolation run: s2 without spares from s2's placement; overflowed no less than s2
+s4-spares-west,d393c76 (working tree),sign-off timing,42.0,0,11.6,254,0,,spare grid west of the bank stages; GRT +29.9 ps; 55899 placed cells; SLVT 18.3%; SRAM 1.5x what-if read into B2 -44.2 to -15.2 ps at 833 ps
+s5-flow-derate,d393c76 (working tree),routed,-42.3,-166,12.5,497,0,,s4 with SRAM delays 1.5x late from placement on: repair after the tree removed 4082 and inserted 5924 buffers; GRT -147.8 ps; dropped
+s6-second-trunk,d393c76 (working tree),global route,-214.6,-14876,,451,,,second trunk buffer at the memory column; SRAM 1.4x from placement on; dropped
+s7-second-trunk-checks,d393c76 (working tree),sign-off timing,21.1,0,12.4,254,0,,s6's trunk with SRAM checks alone 1.5x; 57148 placed cells; SLVT 17.5%; what-if read -59.9 to -9.0 ps at 833 ps
+s8-routed-derate,d393c76 (working tree),sign-off timing,4.8,0,14.1,254,0,,s7 through the routed repair with SRAM delays 1.5x; what-if read -37.9 to -8.4 ps at 833 ps
+s9-port-trunk,d393c76 (working tree),routed,,,,445,1,,trunk buffer at the clock port and a buffer for each SRAM clock pin; routed repair left one violation and the stage failed
+s10-kept,d393c76 (working tree),sign-off timing,49.4,0,11.7,254,0,,s4's routed database through the routed repair with SRAM delays 1.5x; 55899 placed cells; SLVT 18.3%; what-if read -34.0 to -16.2 ps at 833 ps; kept
+s11-rebuild,801cfad,layout,,,,254,0,,make synth place-check finish handoff-views from committed files: DEF netlist and Liberty byte-identical to s10's; hand-off read-back passed (833 ps margins 56.3 81.1 20.1 18.1 ps); clock report pass (SS skew 28.4 ps)
