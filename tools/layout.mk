@@ -22,7 +22,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/conf
 # Later stages go on from the saved databases. The netlist copy counts as old, so that placement is not redone.
 LAYOUT_STAGE = $(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: outline place place-check place-image
+.PHONY: outline place place-check place-check-cases place-image
 outline:
 	NETLIST=$(LAYOUT_NETLIST) OUTLINE=$(LAYOUT_OUTLINE) openroad -exit flow/outline.tcl
 
@@ -40,6 +40,16 @@ place-check: place
 	ODB=$(LAYOUT_RESULTS)/3_place.odb NETLIST=$(LAYOUT_RESULTS)/3_place.v \
 	  $(LAYPNR) -exit flow/write_netlist.tcl > $(LAYOUT_RESULTS)/3_place_netlist.log 2>&1
 	@echo "placed DEF $(LAYOUT_RESULTS)/3_place.odb.def, netlist $(LAYOUT_RESULTS)/3_place.v"
+
+# the placed check's bad input: an ordinary register without its clock, where only spare flops may be unclocked
+place-check-cases:
+	mkdir -p build/cases
+	ODB=$(LAYOUT_RESULTS)/3_place.odb BAD_ODB=$(abspath build/cases/unclocked_flop.odb) \
+	  $(LAYPNR) -exit tests/cases/unclocked_flop.tcl > build/cases/unclocked_flop_make.log 2>&1
+	! ODB=$(abspath build/cases/unclocked_flop.odb) SDC=$(LAYOUT_SDC) CONSTRAINTS_LOG=$(abspath build/cases/unclocked_flop_constraints.log) \
+	  $(LAYPNR) -exit scripts/check_placed.tcl > build/cases/unclocked_flop.log 2>&1
+	grep 'constraints: .* warnings' build/cases/unclocked_flop.log
+	grep 'There are 55 unclocked' build/cases/unclocked_flop_constraints.log
 
 place-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_RESULTS)/3_place.odb.def IMAGE=$(LAYOUT_RESULTS)/3_place.png \
