@@ -32,6 +32,7 @@ step xcheck-cases make xcheck-cases
 # synthesis, placement and the placed design's checks
 step synth make synth
 step place make place-check
+step place-cases make place-check-cases
 step equivalence make equivalence-placed
 step early-signoff make signoff-early
 step floorplan make check-floorplan
