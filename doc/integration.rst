@@ -110,9 +110,11 @@ Clocks
 
 clk_core runs at 943 ps in acu and at 833 ps in acu_fast, and hclk at 2 ns in both. The two are unrelated, and every
 path between them is a synchronized crossing inside the macro, so the chip needs no timing between them. No clock is
-generated or divided inside. Each SRAM's clock pins have a buffer of their own, fed from the net two buffers below the
-clk_core pin, so that at SS the SRAMs are clocked with B2's registers, which the read path into B2 needs at 833 ps
-(see *ACU Specification*, section Stage budget). The insertion does not depend on the grade. Each
+generated or divided inside. Each SRAM's clock pins have a buffer of their own. In release 1.1 it is fed from the net
+two buffers below the clk_core pin, so that at SS the SRAMs are clocked with B2's registers. From release 1.2 the
+eight buffers hang on a trunk of their own from the clk_core pin's net, about 100 ps ahead of B2's registers at SS,
+and the registers' mean insertion rises by about 20 ps, which the port budgets follow (see *ACU Specification*,
+section Stage budget). The insertion does not depend on the grade. Each
 clock's insertion from its pin to the registers and to the SRAM clock pins, the driver at the pin
 (BUFx2_ASAP7_75t_R) included, taken midway between early and late arrival, with its mean and skew at SS and FF, is
 given below as ``make clock-report`` measured it on the final extraction of run r11.

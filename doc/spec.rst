@@ -685,17 +685,23 @@ The SRAM read path is the tightest. The SRAM's clock to read data is 218 ps in i
 with a 10% derate (est.). At 943 ps that leaves 868 - 240 - 36 = 592 ps for up to about 150 um of wire, the forward
 select and the ALU in the cycle after B1 is loaded, and at 833 ps it leaves 763 - 240 - 36 = 487 ps (est.).
 
-Each SRAM's clock pins have a buffer of their own, in a column 6 um west of the western SRAMs, fed from the net two
-buffers below the clk_core pin on the way to the nearest leaf buffer. On release 1.0's layout, where the buffer was fed
-four levels above a leaf, the SRAM's clock arrived 27 ps after B2's registers at SS, and timed at 833 ps the read path
-into B2 missed by 63.2 ps while the paths into the SRAM had about 165 ps of setup slack (run r10, est.). On the tree of
-run f1 the SRAMs' clock arrives at about 200 ps at SS, within 2 ps of B2's registers, and the read path into B2 has
-48 to 65 ps of slack at 833 ps (est.). The paths into the SRAM (address, write data and mask from B0 and B2) keep 77
-to 246 ps against the SRAM's 50 ps setup, and its inputs' hold at FF 26 to 45 ps (f1, est.). The 10% derate on the
-SRAM's delays is the project's allowance for its typical-only view. The kit's own cells slow by 1.4 to 1.5 times from
-TT to SS, and with the SRAM's delays and checks taken 1.5 times late the read path into B2 misses by 22 to 39 ps at
-833 ps and passes by 71 to 88 ps at 943 ps (f1, a timing what-if, not a sign-off figure). The 1.2 GHz grade rests on
-the SRAM's SS behaviour more than the 1.06 GHz grade does.
+Each SRAM's clock pins have a buffer of their own, in a column 6 um west of the western SRAMs. In releases 1.0 and
+1.1 it was fed from the register tree. On release 1.0's layout, four levels above a leaf, the SRAM's clock arrived
+27 ps after B2's registers at SS, and timed at 833 ps the read path into B2 missed by 63.2 ps (run r10, est.). In
+release 1.1, two buffers below the clk_core pin, it arrived within 2 ps of B2's registers, at about 200 ps, and the
+read path into B2 had 48 to 65 ps of slack at 833 ps (f1, est.). From release 1.2 the eight buffers hang on a trunk
+of their own, a BUFx16f beside the tree's root fed from the clk_core pin's net, so that the SRAMs are clocked at 161
+to 176 ps at SS and B2's registers at 267 to 273 ps (run s10). The paths into the SRAM (address, write data and mask
+from B0 and B2) lose that lead, and keep 161 to 192 ps against the SRAM's 50 ps setup at 833 ps, and its inputs' hold
+at FF 17 to 25 ps (s10, est.).
+
+The 10% derate on the SRAM's delays is the project's allowance for its typical-only view. The kit's own cells slow by
+1.4 to 1.5 times from TT to SS. With the SRAM's delays and checks taken 1.5 times late (``make sram-whatif``, a timing
+what-if, not a sign-off figure), the read path into B2 misses by 16 to 34 ps at 833 ps on s10 (22 to 39 ps in release
+1.1) and passes at 943 ps, while the paths into the SRAM keep 136 ps or more. The lead did not all reach the read
+path: where it no longer bound, the repair left it slower. The layout therefore takes the SRAM's setup checks 1.5
+times late throughout, and the repair on the routed database takes its delays 1.5 times late as well. The 1.2 GHz
+grade rests on the SRAM's SS behaviour more than the 1.06 GHz grade does.
 
 Other budgets
 -------------

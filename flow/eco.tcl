@@ -122,9 +122,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1
 set left [route_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 puts "eco: $left violations after the repair"
 
-# Extraction drops the router's patches, so the database is written first.
+# Extraction drops the router's patches, so the database is written first. The constraints stay as the route
+# left them, without the repair's SRAM derate.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # timing on the final wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
