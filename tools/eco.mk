@@ -26,6 +26,7 @@ eco-metal:
 	cp -r rtl $(ECO_WORK)/rtl
 	patch -d $(ECO_WORK) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	sed 's#"rtl/#"$(ECO_WORK)/rtl/#' design_fast.json > $(ECO_WORK)/design.json
+	sed 's#"rtl/#"$(ECO_WORK)/rtl/#' design.json > $(ECO_WORK)/design_943.json
 	$(MAKE) synth SYNTH_DIR=$(ECO_WORK)/synth RTL_FILES="$(ECO_RTL_FILES)"
 
 # Registers are paired by name, so each point that differs is a register whose next state changed. The
