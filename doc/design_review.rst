@@ -8,7 +8,9 @@ Specification* includes its fix. R1 to R9 came from the first review, and R10 to
 corrected command channel and resets. R13 is the counterexample that the command handshake model found (see *ACU
 Specification*, section Protocol models). R14 to R19 were found in closure, in the power grid, the hand-off views,
 the specification's pin table and the testbench. R20 to R24 came from a review of the SRAM clock change for the
-1.2 GHz grade, by a reviewer given the requirements and the specification. A run named test=NAME is a run of the self-checking testbench selected by
+1.2 GHz grade, by a reviewer given the requirements and the specification. R25 to R30 came from a review of release
+1.2's changes (the spare cells and the metal-only ECO stage, the SRAM clock trunk and the hold margin), by a
+reviewer given the requirements, the specification and the change. A run named test=NAME is a run of the self-checking testbench selected by
 that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
 cases of R1 to R8. Every run is also repeated from random register and memory contents.
 
@@ -171,8 +173,8 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
        cells slow by 1.4 to 1.5 times from TT to SS. With the SRAM 1.5 times late the read into B2 misses by 22 to
        39 ps at 833 ps, and passes by 71 to 88 ps at 943 ps.
      - serious
-     - None in the layout yet, since no SS view of the SRAM exists. The risk is written down for the 1.2 GHz grade.
-       The paths into the SRAM keep 52 to 222 ps in the same what-if, so an earlier SRAM clock can buy margin.
+     - None in release 1.1. In release 1.2 the SRAMs hang on a trunk of their own, about 100 ps ahead of B2, which
+       brought the miss to 16 to 34 ps but did not close it (R26).
      - timing what-if on run f1's sign-off database (runs/f1-fast-attempt.rst)
    * - R21
      - The clock script and the documents said that the SRAMs run about 100 ps ahead of the registers. The tap
@@ -200,3 +202,56 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
      - minor
      - Measured: hold from the SRAM at FF has 167 to 200 ps of slack, and into the SRAM 26 to 45 ps (f1).
      - run f1, hold at FF
+   * - R25
+     - An ECO that adds a register puts it on a spare flop whose clock pin is joined to the nearest leaf of
+       clk_core's free tree. Those 19 leaves are all driven from y = 50 to 98 um, so a flop in a south band gets
+       40 um or more of clock wire on a leaf that also clocks port registers. Sign-off's frozen check then fails on
+       clock_tree, the stage's own proof of such a netlist against the patched RTL had not ended after 34 minutes,
+       and the flop is on no scan chain and has no reset, so in shift it captures from toggling scan flops and
+       gives the chip's ATPG an unknown value.
+     - major
+     - None in the base layers of release 1.2. The trial ECO uses gates only. The integration notes say that an
+       ECO which uses a spare flop must drop clock_tree from [frozen] with a reason and loses that register's
+       scan, and the README lists the stage's undecided proof for it. Spare flops on the tree and on a chain
+       need a base-layer release.
+     - a scratch patch that adds a register, run through the stage and sign-off's logic checks (not kept)
+   * - R26
+     - With the SRAM's delays and checks 1.5 times late, the read into B2 still misses at 833 ps in every bank, by
+       16 to 34 ps, although the trunk clocks the SRAMs about 100 ps before B2's registers: where the read no
+       longer bound, the repair left it slower. At FF the SRAM's write clock is only about 10 ps ahead of B2, so
+       hold into the SRAM is 16.7 to 24.9 ps and rests on the typical-only 50 ps hold time.
+     - major
+     - Partly. The trunk, the layout taking the SRAM's setup checks 1.5 times late, and the routed repair taking
+       its delays so too, brought the worst bank from -38.9 to -34.0 ps, in four attempts recorded with their
+       cause. The what-if stays below 0 and is listed. Hold into the SRAM passes at sign-off.
+     - make sram-whatif on runs s4, s7, s8 and s10 (runs/s1-s10-spares-sram-clock-hold.rst)
+   * - R27
+     - The hold repair aimed at 15 ps costs about 800 more hold buffers (4,988 to 5,785), most in the bank and
+       return columns, and global routing overflows 254 gcell edges against 129. The allowance of 4 to 6 ps for
+       the chip's flat timing rests on no flat run of this block.
+     - minor
+     - Hold at FF is 11.7 ps in both grades, setup 49.4 ps at 833 ps, and the detailed route is clean. The overflow
+       and the allowance are recorded as they stand. Drop, power and DRC are measured by the closing runs.
+     - runs s4 and s10, timing checks of the sign-off command
+   * - R28
+     - The trial ECO was judged only by sign-off's logic checks, and no ECO path was timed. A patch that changes a
+       clock gate's enable, or the form in which synthesis names a register, fails only at the stage's last proof,
+       after the route.
+     - minor
+     - The trial's own sign-off run includes every timing, electrical, routing, DRC, LVS and grid check at 833 ps,
+       and its timing at 943 ps. The late failure is listed.
+     - trial ECO sign-off (runs/e1-trial-eco.rst)
+   * - R29
+     - The specification's stage budget and the integration notes still said that the SRAMs are clocked with B2,
+       and the routed repair wrote its SRAM derate into the final constraints, so the flow's own reports of the
+       ECO variant were in the what-if's terms.
+     - minor
+     - Both documents give the trunk and run s10's arrivals. The routed repair no longer writes the constraints.
+     - reading; the flow's final constraints
+   * - R30
+     - The placed check lets the spare flops, and only they, be unclocked, but no bad input showed that an
+       ordinary register without its clock still fails it.
+     - minor
+     - ``make place-check-cases`` disconnects one register's clock in a copy of the placed database, and the check
+       fails on it; CI runs it.
+     - make place-check-cases
