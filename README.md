@@ -49,26 +49,77 @@ closed at 943 ps alone.
 
 **Release 1.1 is commit 746a7ea**, both speed grades from one layout closed at 833 ps. Run r12,
 `make signoff RUN=r12` from a clean checkout of 746a7ea with build/ empty, printed **SIGNOFF PASS** for
-acu and for acu_fast (29 checks each, the record compared item by item) and every project check passed:
-the floorplan check on the final DEF, the hand-off read-back at both periods, the clock report at SS and
-FF, each grade's worst paths, the four-state reset check and the scan shift through all 17 chains. Then
-`signoff run --release` passed on that build for acu (run r13) and for acu_fast (run r14), nothing open.
-r12 repeated r11's layout (DEF, netlist and views byte-identical, GDS of the same geometry) and every
-figure that r11, the record run at 073b8e6, wrote into runs/signoff.csv. Commits after 746a7ea add
-records, documents and the DRC window count only.
+acu and for acu_fast (29 checks each, the record compared item by item) and every project check passed.
+Then `signoff run --release` passed on that build for acu (run r13) and for acu_fast (run r14), nothing
+open. The table above gives its figures.
 
-How the 1.2 GHz grade was closed: run r10 timed release 1.0's layout at 833 ps and found 1,082 of 19,570
-endpoints failing, worst -63.2 ps (SRAM read into B2, scan tree, sorter into the scan, return stage).
-Attempt f1 synthesized at 833 ps with high effort, clocked the SRAMs with B2's registers instead of 27 ps
-after them, and gave the router a second call in place where its first stopped with 350 violations. It
-closed at its first attempt with +32.6 ps. No stage was added, so the RTL, the 14-cycle latency and the
-bank pipeline are release 1.0's, and the testbench passes unchanged at both periods.
+**Release 1.2 is in progress** and not released. It adds spare cells and a metal-only ECO stage, clocks
+the SRAMs earlier and aims the hold repair at a larger margin, with the function, RTL, outline, pins and
+limits of release 1.1. Run r15, `make signoff SIGNOFF_FLAGS=--record RUN=r15` from a
+clean checkout of 801cfad with build/ empty, printed **SIGNOFF PASS** for acu and acu_fast (28 checks
+each) and every project check passed; it wrote runs/signoff.csv, so its record check compared nothing.
+Still to come for the release: the closing `make signoff` from a clean checkout that compares that record,
+and `signoff run --release` for each grade. Its figures beside release 1.1's:
 
-Closed: every limit of the specification at both grades, in r12 and the release runs r13 and r14;
-`tb/pending` is empty.
+| figure | release 1.1 (r12) | release 1.2 layout (r15) |
+|---|---|---|
+| setup at SS, acu at 943 ps | +142.6 ps | +159.4 ps |
+| setup at SS, acu_fast at 833 ps | +32.6 ps, B2 loop | +49.4 ps, B3 into B2 |
+| hold at FF, both grades and modes | +5.6 ps | +11.7 ps |
+| static drop, acu (VDD / VSS, estimate) | 1.49% / 1.76% | 1.19% / 1.37% |
+| static drop, acu_fast (estimate) | 1.66% / 1.97% | 1.34% / 1.55% |
+| power at TT, acu / acu_fast (estimate) | 107.9 / 121.2 mW | 108.4 / 121.8 mW |
+| placed cells (synthesis) | 54,553 (40,354) | 55,899 with 756 spares (40,354) |
+| SLVT share | 17.7% | 18.3% |
+| cell area, wire length | 7,858.9 um2, 489,855 um | 8,001.3 um2, 499,346 um |
+| port margins at 833 ps (request, ret_credit, req_ready, return) | 32.3, 117.3, 62.1, 60.8 ps | 56.3, 81.1, 20.1, 18.1 ps |
+| clk_core insertion at SS, skew | 199.5 to 247.1 ps, 47.6 ps | 226.2 to 254.7 ps, 28.4 ps |
+| SRAM clock pins at SS | 180.7 to 202.2 ps | 149.1 to 161.7 ps |
+| global-route overflow | 129 gcell edges | 254 gcell edges |
+| read into B2 with the SRAM 1.5x late, 833 ps (what-if) | -39 to -22 ps | -34 to -16 ps (s10, same layout) |
+| bench, coverage, mutants, gate level, DRC, LVS | pass | pass, the same figures |
+
+`runs/r15-record.rst` has the report lines.
+
+- Spare cells: 54 clusters of 14 RVT cells (756 cells, 1.4% of the placed cells, 74 um2), fixed between
+  global and detailed placement on a grid west of the bank stages (`flow/spares.tcl`; *ACU
+  Specification*, section Spare cells; `doc/spares.png`). The spare flop's clock and D are tied low, so
+  it is off the tree and the chains until an ECO uses it.
+- Metal-only ECO stage: `make eco-metal ECO_PATCH=...` synthesizes a patched RTL, names the registers
+  whose next state changed, maps their cones onto the nearest spares without adding, moving or resizing a
+  cell, routes only the touched nets, writes the variant's GDS and views and lists the changed layers
+  (`doc/integration.rst`, section Metal-only ECO). Trial e1 (`tests/cases/eco_trial.patch`, one register,
+  17 gates) on s11's database: `signoff run signoff/acu_eco.toml` printed SIGNOFF PARTIAL with 23 checks
+  passed and none failed (base layers, placement, clock tree, ports, pins, pin order and outline frozen;
+  the netlist proved against the patched RTL; every timing, electrical, routing, DRC, LVS and grid check
+  at 833 ps), leaving out the function group and the goals that it measures; its timing at 943 ps
+  (`signoff/acu_eco_943.toml`) passed all eight timing checks (`runs/e1-trial-eco.rst`). Layers M1 to M7 and V1 to V6 changed. `make eco-metal-cases` shows
+  the stage stop on a patch that needs more spares than stand within reach.
+- SRAM clock: the eight SRAMs hang on a trunk of their own from the clock port's net, about 100 ps ahead
+  of B2's registers (with them in release 1.1).
+- Hold margin: the flow aims at 15 ps and the routed repair at 12 ps; hold at FF is +11.7 ps in both modes
+  and grades (+5.6 ps in release 1.1), for about 800 more hold buffers (runs s4 and s10).
+- Runs s1 to s11 (`runs/s1-s10-spares-sram-clock-hold.rst`) record every attempt; s11 rebuilt s10's
+  layout exactly from committed files. Review rows R25 to R30 (`doc/design_review.rst`) come from a
+  review of these changes.
 
 Open, each written down with its reason:
 
+- The read from the SRAM into B2 with the SRAM's delays and checks 1.5 times late (a what-if, `make
+  sram-whatif`, not a sign-off figure) still misses at 833 ps in every bank, by 16 to 34 ps on s10 (22 to
+  39 ps in release 1.1), after four attempts (review row R26): the earlier clock was spent by the repair,
+  and taking the SRAM late from placement on overflowed the route. It passes at 943 ps, and the paths into
+  the SRAM keep 136 ps or more in the same what-if. The SRAM has only a typical timing view, taken 10% late
+  at SS; power and the drop rest on its Liberty power; it has no layout, so DRC and LVS see it as its LEF.
+- An ECO that uses a spare flop puts its clock on a leaf of the tree (sign-off's frozen check must then
+  leave the clock tree out, with a reason), leaves it unscanned and without reset, and the stage's own
+  proof of such a netlist did not end in 34 minutes (review row R25). The trial uses gates only. A patch
+  that changes a clock gate's enable or a register's form fails only at the stage's last proof (R28).
+- Global routing ends with 254 gcell edges over the adjusted capacity by one track, all with free
+  tracks (129 in release 1.1); detailed routing is clean. A run without spares overflowed no less, and
+  the other difference is about 800 more hold buffers (runs s3, s4).
+- The hold aim of 10 ps leaves room for the 4 to 6 ps by which flat timing at a chip's top can read hold
+  inside a block worse; no flat run of this block was made.
 - Three mutants survive the draw, as in release 1.0: B3 left out of a bank's busy (16) and a window read
   forced to write its row back (109) move STATUS.IDLE by one clk_core cycle after a window operation,
   within the lag that *ACU Interface* allows, so no test that follows the interface can kill them, and no
@@ -76,21 +127,12 @@ Open, each written down with its reason:
   its bank's ports (`tb/formal/prove.sh`).
 - At 833 ps the locked testbench does not check the lengths of AHB-Lite command transfers in hclk
   cycles, which it checks only near 943 ps. *ACU Interface* says so.
-- The SRAM has only a typical timing view, taken 10% late at SS. With its delays and checks 1.5 times
-  late, about what the kit's own cells lose from TT to SS, the read into B2 misses by 22 to 39 ps at
-  833 ps and passes at 943 ps (a timing what-if on f1's database, not a sign-off figure; review row
-  R20). Power and the drop rest on its Liberty power. The SRAM has no layout, so DRC and LVS see it as
-  its LEF.
-- Hold at FF is +5.6 ps, within the 4 to 6 ps by which flat timing at a chip's top can read hold
-  inside a block worse.
 - The sign-off DRC deck runs on 36 of the die's 176 windows, as the command draws them. Run w1 drew 17
-  more sets on the same geometry (seeds 2 to 18): every draw passed, and 147 distinct windows were
+  more sets on release 1.1's geometry (seeds 2 to 18): every draw passed, and 147 distinct windows were
   checked over the 18 draws. The draw almost never takes the windows over the SRAM columns, so the
   routing and straps that cross the SRAMs there have not been through the deck (`make drc-windows`
   counts them).
-- Global routing ends with 129 gcell edges over the adjusted capacity by one track, all with free
-  tracks; detailed routing is clean.
-- The ECO stage repairs setup and hold, not slew.
+- The routed repair repairs setup and hold, not slew.
 - The kit has no LVS deck, so the LVS check traces the GDS's metal and vias to the cells' pins and
   extracts no device.
 - In the bench's own builds the synchronizer wrappers' flops are replaced by the late-resolving model,
@@ -110,16 +152,19 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/acu.toml --only lock,design,bench,coverage,mutants` (the testbench's
 runs, line and branch coverage, and the mutants) and beside it the testbench at 833 ps
 (`signoff/acu_fast.toml --only lock,design,bench`), the testbench at 4 to 7 banks, the four-state reset
-check and its bad input, synthesis, the flow through placement with its checks, equivalence of the
+check and its bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
-its bad inputs, and the scan shift through the placed netlist with its bad inputs. A clean clone of
-3d4930a ran it in 26.9 minutes (1,614 s) with an empty HOME, every step passing. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+its bad inputs, and the scan shift through the placed netlist with its bad inputs, and the placed
+check's own bad input. A clean clone of ae69102 ran it in 26.4 minutes with an empty HOME, all 13 steps
+passing, beside two sign-off runs. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
 project's own checks), `make worst-paths GRADE=acu_fast` and `make timing-classes-signoff GRADE=acu_fast`
 (a grade's worst paths and its setup endpoints by pipeline stage), `make drc-windows DRC_DIRS=...`
-(the distinct die windows that sign-off DRC draws of one GDS checked). `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
+(the distinct die windows that sign-off DRC draws of one GDS checked), `make sram-whatif GRADE=acu_fast`
+(each bank's SRAM paths of a sign-off run with the SRAM 1.5 times late), `make eco-metal ECO_PATCH=...`
+and `make eco-metal-views` (the metal-only ECO stage and its views), `make spares-image`. `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
 It also needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and
