@@ -30,4 +30,4 @@ s9-port-trunk,d393c76 (working tree),routed,,,,445,1,,trunk buffer at the clock 
 s10-kept,d393c76 (working tree),sign-off timing,49.4,0,11.7,254,0,,s4's routed database through the routed repair with SRAM delays 1.5x; 55899 placed cells; SLVT 18.3%; what-if read -34.0 to -16.2 ps at 833 ps; kept
 s11-rebuild,801cfad,layout,,,,254,0,,make synth place-check finish handoff-views from committed files: DEF netlist and Liberty byte-identical to s10's; hand-off read-back passed (833 ps margins 56.3 81.1 20.1 18.1 ps); clock report pass (SS skew 28.4 ps)
 r15-record,801cfad,sign-off,49.4 (acu_fast) 159.4 (acu),0,11.7,254,0,8001,make signoff --record from a clean checkout: SIGNOFF PASS acu and acu_fast (28 checks each; record written); every project check passed; layout equal to s11's; drop 1.37% acu 1.55% acu_fast at bank 5's SRAM; 6555 s
-e1-trial-eco,442b2e3 (stage) on s11's layout,ECO sign-off,49.4 (833) 159.4 (943),0,11.7,,0,8001,trial metal-only ECO: 1 register 17 spares 43 nets rerouted 0 cells changed; signoff acu_eco SIGNOFF PARTIAL 23 passed none failed (function group and goals left out); acu_eco_943 timing 8 passed; M1-M7 V1-V6 changed
+e1-trial-eco,801cfad (stage) on s11's layout,ECO sign-off,49.4 (833) 159.4 (943),0,11.7,,0,8001,trial metal-only ECO: 1 register 17 spares 43 nets rerouted 0 cells changed; signoff acu_eco SIGNOFF PARTIAL 23 passed none failed (function group and goals left out); acu_eco_943 timing 8 passed; M1-M7 V1-V6 changed
