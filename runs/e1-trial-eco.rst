@@ -76,7 +76,7 @@ design file at 943 ps) passed all eight timing checks, SIGNOFF PARTIAL::
     SIGNOFF PARTIAL acu_eco_943 (not signed off): 8 passed; not run: lock, design, bench, ...
 
 Its first attempt failed the sdc check alone, because the stage's design file gave the 833 ps target; the stage
-now also writes one at 943 ps.
+now also writes one at 943 ps (for this run it was written by hand with the same command).
 
 Not run: the testbench, coverage, mutants and gate-level runs of the trial function (no testbench change comes with
 a trial), and the goals that they measure. A trial that uses a spare flop was not run here (see review row R25).
