@@ -44,6 +44,7 @@ power at TT, acu / acu_fast            107.9 / 121.2 mW (est.)    108.4 / 121.8 
 placed cells                           54,553                     55,899 (756 spares)
 cells at synthesis                     40,354                     40,354
 SLVT share                             17.7%                      18.3%
+placed utilization                     69.6%                      70.6%
 cell area                              7,858.9 um2                8,001.3 um2
 wire length                            489,855 um                 499,346 um
 hold buffers                           4,988                      5,785

@@ -71,6 +71,7 @@ and `signoff run --release` for each grade. Its figures beside release 1.1's:
 | power at TT, acu / acu_fast (estimate) | 107.9 / 121.2 mW | 108.4 / 121.8 mW |
 | placed cells (synthesis) | 54,553 (40,354) | 55,899 with 756 spares (40,354) |
 | SLVT share | 17.7% | 18.3% |
+| placed utilization of the core | 69.6% | 70.6% |
 | cell area, wire length | 7,858.9 um2, 489,855 um | 8,001.3 um2, 499,346 um |
 | port margins at 833 ps (request, ret_credit, req_ready, return) | 32.3, 117.3, 62.1, 60.8 ps | 56.3, 81.1, 20.1, 18.1 ps |
 | clk_core insertion at SS, skew | 199.5 to 247.1 ps, 47.6 ps | 226.2 to 254.7 ps, 28.4 ps |
@@ -179,7 +180,7 @@ lists with their versions and the steps that each runs.
 | model/ | the reference model, the SRAM's simulation model and the protocol models |
 | tb/ | the self-checking testbench and the list of open items (`tb/pending`) |
 | constraints/ | the functional and scan-shift constraints |
-| flow/ | the flow's settings and Tcl hooks (floorplan, pins, grid, scan, slice, clock tree, routing, ECO) |
+| flow/ | the flow's settings and Tcl hooks (floorplan, pins, grid, scan, slice, spare cells, clock tree, routing, ECO, metal-only ECO) |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks and the CI step runner |
 | signoff/ | the sign-off configurations of both grades and the specification's limits |
