@@ -156,8 +156,8 @@ runs, line and branch coverage, and the mutants) and beside it the testbench at 
 check and its bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs, and the placed
-check's own bad input. A clean clone of ae69102 ran it in 26.4 minutes with an empty HOME, all 13 steps
-passing, beside two sign-off runs. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+check's own bad input. A clean clone of b600cc0 ran it in 24.8 minutes with an empty HOME, all 13 steps
+passing, beside a sign-off run. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
