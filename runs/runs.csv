@@ -31,3 +31,4 @@ s10-kept,d393c76 (working tree),sign-off timing,49.4,0,11.7,254,0,,s4's routed d
 s11-rebuild,801cfad,layout,,,,254,0,,make synth place-check finish handoff-views from committed files: DEF netlist and Liberty byte-identical to s10's; hand-off read-back passed (833 ps margins 56.3 81.1 20.1 18.1 ps); clock report pass (SS skew 28.4 ps)
 r15-record,801cfad,sign-off,49.4 (acu_fast) 159.4 (acu),0,11.7,254,0,8001,make signoff --record from a clean checkout: SIGNOFF PASS acu and acu_fast (28 checks each; record written); every project check passed; layout equal to s11's; drop 1.37% acu 1.55% acu_fast at bank 5's SRAM; 6555 s
 e1-trial-eco,801cfad (stage) on s11's layout,ECO sign-off,49.4 (833) 159.4 (943),0,11.7,,0,8001,trial metal-only ECO: 1 register 17 spares 43 nets rerouted 0 cells changed; signoff acu_eco SIGNOFF PARTIAL 23 passed none failed (function group and goals left out); acu_eco_943 timing 8 passed; M1-M7 V1-V6 changed
+r16-release-fast,801cfad (r15 build),release sign-off,49.4,0,11.7,254,0,8001,signoff run --release for acu_fast on r15's build: SIGNOFF PASS with release true and no check unrun; record compared 18 of 18; acu's not run

@@ -58,8 +58,9 @@ the SRAMs earlier and aims the hold repair at a larger margin, with the function
 limits of release 1.1. Run r15, `make signoff SIGNOFF_FLAGS=--record RUN=r15` from a
 clean checkout of 801cfad with build/ empty, printed **SIGNOFF PASS** for acu and acu_fast (28 checks
 each) and every project check passed; it wrote runs/signoff.csv, so its record check compared nothing.
-Still to come for the release: the closing `make signoff` from a clean checkout that compares that record,
-and `signoff run --release` for each grade. Its figures beside release 1.1's:
+On r15's build, `signoff run --release` for acu_fast passed (run r16: SIGNOFF PASS, release true,
+nothing unrun, record compared 18 of 18). Still to come for the release: the closing `make signoff` from a
+clean checkout of one commit that compares that record, and `signoff run --release` for each grade on it. Its figures beside release 1.1's:
 
 | figure | release 1.1 (r12) | release 1.2 layout (r15) |
 |---|---|---|
