@@ -13,7 +13,7 @@ export CORE_PERIOD ?= 833
 # The layout alone takes the SRAM's timing late (flow/config.mk); every other timing here is sign-off's own.
 unexport SRAM_CHECK_DERATE
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
+.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff power-table power-table-cases worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
   floorplan-image bands-image spares-image drc-windows drc-windows-cases
 
 # the test command of the README
@@ -96,10 +96,24 @@ signoff:
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) worst-paths GRADE=acu_fast || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) power-table || status=1; \
+	$(MAKE) power-table GRADE=acu_fast || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_HANDOFF)/acu.v || status=1; \
 	$(MAKE) sram-whatif || grep -q '^sram what-if: FAIL [0-9]* figures below 0' build/signoff/sram_whatif_acu_fast.txt \
 	  || { echo "sram what-if: FAIL, no complete table"; status=1; }; \
 	exit $$status
+
+# a grade's power by unit and cell class from its sign-off run, its sums held to the run's report
+POWER_RUNS ?= build/signoff
+POWER_TABLE = build/signoff/power_$(GRADE).txt
+
+power-table:
+	mkdir -p $(dir $(POWER_TABLE))
+	python3 scripts/power_table.py $(POWER_RUNS)/$(GRADE) signoff/$(GRADE).toml $(POWER_TABLE)
+
+# the power table's bad inputs, one fault each on a small run that passes
+power-table-cases:
+	tests/cases/power_table.sh build/cases/power_table
 
 # a grade's worst paths for its record: five setup at SS and five hold at FF in functional mode, the worst
 # of each in shift mode, one timing session each

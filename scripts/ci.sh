@@ -39,6 +39,7 @@ step floorplan make check-floorplan
 step floorplan-cases make check-floorplan-cases
 step scan-shift make scan-shift
 step scan-shift-cases make scan-shift-cases
+step power-table-cases make power-table-cases
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
