@@ -189,7 +189,8 @@ timing-classes-signoff:
 	  openroad -threads 4 -exit scripts/timing_classes.tcl | sed -n '/^timing classes/,$$p'
 
 # the hand-off views read back as the chip's team reads them, and the read-back's own bad inputs: a pin moved
-# to the east edge of the abstract, and a request input's checks taken out of the functional SS view
+# to the east edge of the abstract, a request input's checks taken out of the functional SS view, and a clock
+# table beside that view whose clk_core reference lies 150 ps beyond the view's tree
 handoff-check:
 	scripts/check_handoff.sh $(LAYOUT_HANDOFF) $(HANDOFF_WORK)/check
 
@@ -197,9 +198,10 @@ HANDOFF_CASES = build/cases/handoff
 
 handoff-cases:
 	rm -rf $(HANDOFF_CASES)
-	mkdir -p $(HANDOFF_CASES)/pin_east $(HANDOFF_CASES)/arc_removed
+	mkdir -p $(HANDOFF_CASES)/pin_east $(HANDOFF_CASES)/arc_removed $(HANDOFF_CASES)/clock_late
 	cp -rs $(abspath $(LAYOUT_HANDOFF))/. $(HANDOFF_CASES)/pin_east/
 	cp -rs $(abspath $(LAYOUT_HANDOFF))/. $(HANDOFF_CASES)/arc_removed/
+	cp -rs $(abspath $(LAYOUT_HANDOFF))/. $(HANDOFF_CASES)/clock_late/
 	rm $(HANDOFF_CASES)/pin_east/acu.lef $(HANDOFF_CASES)/arc_removed/acu_func_ss.lib
 	sed -f tests/cases/handoff_pin_east.sed $(LAYOUT_HANDOFF)/acu.lef > $(HANDOFF_CASES)/pin_east/acu.lef
 	! cmp -s $(LAYOUT_HANDOFF)/acu.lef $(HANDOFF_CASES)/pin_east/acu.lef
@@ -208,6 +210,13 @@ handoff-cases:
 	grep -E '^FAIL layout (pin_sides|pin_order_west|gds_pins)' $(HANDOFF_CASES)/pin_east.log
 	! scripts/check_handoff.sh $(HANDOFF_CASES)/arc_removed $(HANDOFF_CASES)/arc_removed_check > $(HANDOFF_CASES)/arc_removed.log 2>&1
 	grep '^FAIL func_ss input_checks' $(HANDOFF_CASES)/arc_removed.log
+	rm $(HANDOFF_CASES)/clock_late/acu_func_ss_clocks.txt
+	sed -f tests/cases/handoff_clock_late.sed $(LAYOUT_HANDOFF)/acu_func_ss_clocks.txt \
+	  > $(HANDOFF_CASES)/clock_late/acu_func_ss_clocks.txt
+	! cmp -s $(LAYOUT_HANDOFF)/acu_func_ss_clocks.txt $(HANDOFF_CASES)/clock_late/acu_func_ss_clocks.txt
+	! scripts/check_handoff.sh $(HANDOFF_CASES)/clock_late $(HANDOFF_CASES)/clock_late_check > $(HANDOFF_CASES)/clock_late.log 2>&1
+	grep '^FAIL func_ss reference_clk_core' $(HANDOFF_CASES)/clock_late.log
+	grep '^FAIL func_ss margin_request_inputs' $(HANDOFF_CASES)/clock_late.log
 
 # pictures for the documents from the final DEF: the floorplan with the sliced flops coloured by band, and the
 # south bands with their stage columns

@@ -124,11 +124,19 @@ hclk     SS     145.3 to 150.6 ps          147.6 ps     5.3 ps
 hclk     FF     84.8 to 90.1 ps            87.6 ps      5.3 ps
 ======== ====== ========================== ============ ========== ==============================================
 
-The Liberty views carry the insertion as clock tree path arcs on each clock pin. The port budgets count from the
-registers' mean arrival, so the chip's tree must reach the macro's clk_core pin earlier than the chip's own
-registers by the mean insertion. Counted from the pin instead, each output loses the insertion from its budget, while
-the inputs gain as much. An output whose margin in the table below is smaller than the early end of the insertion
-then falls short of its 470 ps budget. In scan shift both clocks run at 10 ns.
+The port budgets count from the registers' mean arrival, so the chip's tree must reach the macro's clk_core pin
+earlier than the chip's own registers by the mean insertion, 237.5 ps at SS and 138.6 ps at FF in the table above.
+The Liberty views carry the insertion only as the min and max clock tree path arcs on each clock pin. For clk_core
+these give a range, and its early end is the SRAM clock trunk's, about 90 ps ahead of any register, so neither end is
+the figure to balance to. Each port's setup, hold and clock-to-output arcs already hold its own register's arrival,
+so the chip needs no per-port figure beyond them. Counted from the pin instead of the mean, each output loses the
+mean insertion from its budget, while the inputs gain as much. In scan shift both clocks run at 10 ns.
+
+Beside each Liberty view, ``acu_MODE_CORNER_clocks.txt`` gives the same figures at that view's corner, measured from
+the macro's clock pin with an ideal edge there, so without the chip's driver: for each clock the mean register arrival
+and the register nearest it, to which the constraints refer the budgets, with its early and late arrival, and for each
+port the register of its worst path with that register's arrival. In run r17 the SS table gives clk_core a mean of
+211.5 ps (reference u_sorter.s2_tag[4], 192.3 ps early and 230.8 ps late) and hclk 133.3 ps.
 
 Resets
 ======
@@ -167,24 +175,32 @@ every port in scan shift  its own  2.0 ns      2.0 ns
 
 The budgets are the same in both grades, and the room inside the macro is the core period less the budget and the
 28 ps of setup uncertainty (see *ACU Specification*, section Other budgets). The margins below are the read-back's
-(``make handoff``) in run r17, on the views of this hand-off. It places one macro in a chip, drives every input with
-BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view at 943 ps and at 833 ps with
-28 ps of setup uncertainty. A margin at 833 ps is 110 ps below the same port's margin at 943 ps, since the view and
-the budgets are the same.
+(``make handoff-check``) on the views of run r17, with the clock tables written again from r17's final database by
+the views script, which wrote every Liberty view and constraint file byte-identical to r17's. It places one macro in
+a chip, drives every input with BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view
+at 943 ps and at 833 ps with 28 ps of setup uncertainty on clk_core and 40 ps on hclk. A clk_core margin at 833 ps
+is 110 ps below the same port's margin at 943 ps, since the view and the budgets are the same.
 
 ========================= ============================== ==============================
 Ports                     Margin at SS, 943 ps           Margin at SS, 833 ps
 ========================= ============================== ==============================
-req\_ inputs              166.3 ps (req_valid)           56.3 ps (req_valid)
-ret_credit                191.1 ps                       81.1 ps
-req_ready                 130.1 ps                       20.1 ps
-ret\_ outputs             128.1 ps (ret_lane_data[239])  18.1 ps (ret_lane_data[239])
+req\_ inputs              184.6 ps (req_valid)           74.6 ps (req_valid)
+ret_credit                209.4 ps                       99.4 ps
+req_ready                 192.8 ps                       82.8 ps
+ret\_ outputs             190.7 ps (ret_lane_data[239])  80.7 ps (ret_lane_data[239])
+AHB-Lite inputs           304.0 ps (hwdata[16])          304.0 ps (hwdata[16])
+AHB-Lite outputs          499.3 ps (hrdata[0])           499.3 ps (hrdata[0])
 ========================= ============================== ==============================
 
-Because the budgets count from the registers' mean arrival, which the view gives only as a range, each margin takes
-the worse end: the late end for inputs and the early end for outputs. The margins are therefore lower bounds.
-req_ready and every ret\_ output come from registers, and every req\_ input and ret_credit goes straight to a
-register or through the admission logic. rst_core_n is asynchronous, so its margin is not judged. It reaches only its
+Each margin counts from the reference register of the view's clock table, at its late arrival for inputs and its
+early arrival for outputs, with the driver's delay to the macro's clock pin added, as sign-off times the budgets.
+Sign-off also credits the clock path that the reference shares with the port's register, which the read-back does
+not. Before release 1.3 the read-back counted from the ends of the view's insertion range instead, the late end
+(266.8 ps) for inputs and the early end (143.4 ps, the SRAM clock trunk's) for outputs, which gave 56.3 ps, 81.1 ps,
+20.1 ps and 18.1 ps for the four clk_core groups at 833 ps. req_ready and every ret\_ output come from registers,
+and every req\_ input and ret_credit goes straight to a register or through the admission logic. The worst port of
+each clk_core group has its register between 201.8 and 206.0 ps from the pin in the SS table, within 10 ps of the
+mean. rst_core_n is asynchronous, so its margin is not judged. It reaches only its
 synchronizer and has no hold check.
 
 Inside the macro, each grade's sign-off times setup at SS and hold at FF in both modes on the layout of this hand-off.
@@ -251,6 +267,9 @@ acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a sess
 acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
 acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
                      functional views have no arc on scan_en.
+acu_*_clocks.txt     Written by the views script in the session of the Liberty view of the same name: each clock's
+                     mean register arrival from the clock pin, the register nearest it with its early and late
+                     arrival, and the register of each port's worst path with its arrival (see Clocks).
 acu.v                The scan-inserted netlist, without fill, tap and decap cells.
 acu_lvs.v            The same netlist with every cell, fill, tap and decap cells included, and VDD and VSS on each,
                      for the chip's LVS.
@@ -270,11 +289,12 @@ slice/               The slice script and the queries that it sources (see Slice
 a pin, names, layers, edges and order as the floorplan places them, the abstract's size equal to the die, each pin and
 strap present in the GDS, nothing on M9 beyond the straps) and each Liberty view in OpenSTA (every port, both clocks, a
 setup or hold arc at each input and a clock-to-output arc at each output, and the margins above, which it times on
-the functional SS view at both periods). It prints a PASS or
+the functional SS view at both periods from the reference register of that view's clock table). The table must list
+both clocks and every port, and each clock's mean must lie within the view's own insertion range. It prints a PASS or
 FAIL line for each item and fails on any miss, a missing file or a line that it cannot read. htrans[0], which no
 register reads, has no arc in any view, and scan_en has none in the functional views. ``make handoff-cases`` shows the
-read-back fail on a pin moved to the east edge of the abstract and on a request input whose checks were taken out of
-the SS view.
+read-back fail on a pin moved to the east edge of the abstract, on a request input whose checks were taken out of
+the SS view, and on an SS clock table whose clk_core reference was moved to 400 ps, beyond the view's tree.
 
 Slice script
 ============
@@ -405,6 +425,10 @@ Known limits
 * The switch of scan_en is timed above only outside sign-off, which holds scan_en in both modes.
 * The SPEF files come from one RC corner, the kit's only one.
 * The constraints refer the port budgets to one register for both corners, where sign-off picks one at each corner.
+* The views' late arcs read shorter than the final database's own timing at SS. ret_lane_data[239]'s clock-to-output
+  arc is 442.5 ps from the pin in the view and 464.8 ps on the database (run r17), about the 5% late derate. The
+  read-back's input margins are therefore above what sign-off would give for the same budget, and its output margins
+  about equal to it only because the read-back takes no credit for the shared clock path.
 * The grid takes M8 with a 0.20 um strap over every rail, 0.07 um from the next, and with 1.0 um straps over the
   SRAMs, and the abstract blocks M8 over the whole die. The M8 straps are joined to the M9 straps inside the macro,
   so the chip's grid needs to reach only the M9 straps.

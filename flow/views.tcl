@@ -43,3 +43,41 @@ set_clock_latency -source 0 [all_clocks]
 # One corner is loaded in each session, so that no arc of this view takes another corner's delays.
 set name acu_${mode}_[string tolower [dict get {slow SS fast FF} $corners]]
 write_timing_model -library_name $name $::env(OUT)/$name.lib
+
+# The port budgets count from the registers' mean clock arrival, which the Liberty view does not carry, so it is
+# written beside the view: the register nearest the mean with its early and late arrival, as the constraints
+# refer the budgets to it, and the register of each port's worst path.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 2 $pin]
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "views: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [list $clock $early $late]
+}
+
+set table [open $::env(OUT)/${name}_clocks.txt w]
+puts $table "# written by flow/views.tcl with $name.lib, in ps from the macro's clock pin"
+foreach clock {clk_core hclk} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  lassign [clock_arrival $reference] reference_clock early late
+  puts $table [format "clock %s mean %.2f reference %s early %.2f late %.2f" $clock [mean_clock_arrival $clock] \
+    [get_full_name $reference] $early $late]
+}
+foreach port [lsort -dictionary -index 0 [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {list [get_full_name $port] $port}]] {
+  lassign $port name port
+  set input [expr {[get_property $port direction] eq "input"}]
+  set paths [expr {$input ? [find_timing_paths -from $port -path_delay max] : [find_timing_paths -to $port -path_delay max]}]
+  set register {}
+  if {[llength $paths] > 0} {
+    set path [lindex $paths 0]
+    set cell [get_cells -of_objects [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]]
+    set register [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  }
+  if {[llength $register] != 1} {
+    puts $table "port $name none"
+    continue
+  }
+  lassign [clock_arrival $register] clock early late
+  puts $table [format "port %s %s %s %.2f" $name $clock [get_full_name $register] [expr {($early + $late) / 2}]]
+}
+close $table

@@ -144,10 +144,41 @@ if {$view ne "func_ss"} {
   finish
 }
 
-# The request and return ports against the specification's budgets at SS, in a chip of one instance. The
-# budgets count from the mean clock arrival at the block's registers, which lies within the model's
-# insertion delay. Each margin takes the worse end of that range, the late end for inputs and the early end
-# for outputs.
+# Every port against the specification's budgets at SS, in a chip of one instance. The budgets count from the
+# registers' mean clock arrival, which the Liberty view does not carry, since its arcs already hold each port's own
+# register's arrival. The flow writes beside the view the register nearest the mean, to which the constraints refer
+# the budgets, and the register of each port's worst path.
+set table $folder/acu_${view}_clocks.txt
+if {[catch {open $table} handle]} {
+  verdict clock_table 0 "no table $table"
+  finish
+}
+set references [dict create]
+set registers [dict create]
+set unparsed {}
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  } elseif {[regexp {^clock (\S+) mean ([-0-9.]+) reference (\S+) early ([-0-9.]+) late ([-0-9.]+)$} $line -> clock mean pin early late]} {
+    dict set references $clock [dict create mean $mean pin $pin early $early late $late]
+  } elseif {[regexp {^port (\S+) (\S+) (\S+) ([-0-9.]+)$} $line -> name clock pin arrival]} {
+    dict set registers $name [dict create clock $clock pin $pin arrival $arrival]
+  } elseif {[regexp {^port (\S+) none$} $line -> name]} {
+    dict set registers $name {}
+  } else {
+    lappend unparsed $line
+  }
+}
+close $handle
+set unlisted [lmap name [dict keys $directions] {expr {$name in {clk_core hclk} || [dict exists $registers $name] ? [continue] : $name}}]
+set clocks_missing [lmap clock {clk_core hclk} {expr {[dict exists $references $clock] ? [continue] : $clock}}]
+verdict clock_table [expr {[llength $unparsed] + [llength $unlisted] + [llength $clocks_missing] == 0}] \
+  "[file tail $table], clocks missing [llength $clocks_missing] $clocks_missing, ports missing [llength $unlisted]\
+  [lrange $unlisted 0 3], unparsed lines [llength $unparsed] [lrange $unparsed 0 1]"
+if {[llength $clocks_missing] > 0} {
+  finish
+}
+
 set wrapper $::env(WORK)/chip.v
 set handle [open $wrapper w]
 puts $handle "module chip ([join [concat [lmap port $ports {expr {[string match *\\\[* [lindex $port 0]] ? [continue] : [lindex $port 0]}}] $bus_names] {, }]);"
@@ -174,27 +205,59 @@ set period $::env(CORE_PERIOD)
 create_clock -name clk_core -period $period [get_ports clk_core]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_groups -asynchronous -group clk_core -group hclk
-set uncertainty 28
-set_clock_uncertainty -setup $uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -setup 40 [get_clocks hclk]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-with_output_to_variable latency {report_clock_latency -clocks clk_core -include_internal_latency -digits 2}
-if {![regexp {Clock clk_core\s+rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $latency -> early late]} {
-  verdict insertion 0 "unparsed clock latency report"
-  finish
+# The reference register's arrival counts from the macro's clock pin, which the chip's driver reaches late. The
+# table was written with an ideal edge at the pin and the view's insertion range is read at the driver's slew, so
+# the mean may lie up to 10 ps below that range.
+set pin_arrival [dict create]
+foreach clock {clk_core hclk} {
+  with_output_to_variable text [list report_clock_latency -clocks $clock -include_internal_latency -digits 2]
+  set range {}
+  set total {}
+  set rising 0
+  foreach line [split $text \n] {
+    if {[regexp {^rise -> rise} $line]} {
+      set rising 1
+    } elseif {$rising && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency$} $line -> low high]} {
+      set range [list $low $high]
+    } elseif {$rising && $range ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+      set total [list $early $late]
+      break
+    }
+  }
+  if {$total eq ""} {
+    verdict insertion_$clock 0 "unparsed clock latency report"
+    finish
+  }
+  lassign $range low high
+  lassign $total early late
+  dict set pin_arrival $clock [list [expr {$early - $low}] [expr {$late - $high}]]
+  set reference [dict get $references $clock]
+  set mean [dict get $reference mean]
+  verdict reference_$clock [expr {$mean >= $low - 10 && $mean <= $high && [dict get $reference early] <= $mean \
+    && $mean <= [dict get $reference late]}] [format "%s from the clock pin, %.2f to %.2f ps, mean\
+    %.2f ps; the view's insertion from the pin %.2f to %.2f ps" [dict get $reference pin] [dict get $reference early] \
+    [dict get $reference late] [dict get $reference mean] $low $high]
 }
-verdict insertion [expr {$early > 0 && $late >= $early}] \
-  "clk_core from the port to the registers, driver included, $early to $late ps"
 
-proc margin {name ports side budget insertion} {
-  global period uncertainty
+# Inputs are launched at the reference register's late arrival and outputs are captured at its early one, as
+# sign-off times them, without its credit for the clock path that the reference shares with the port's register.
+proc margin {name patterns clock side budget} {
+  global period pin_arrival references registers
+  set ports [get_ports $patterns]
+  set reference [dict get $references $clock]
+  set edge [expr {$side eq "input" ? "late" : "early"}]
+  set arrival [expr {[lindex [dict get $pin_arrival $clock] [expr {$side eq "input"}]] + [dict get $reference $edge]}]
   if {$side eq "input"} {
-    set_input_delay [expr {$budget + $insertion}] -clock clk_core $ports
+    set_input_delay [expr {$budget + $arrival}] -clock $clock $ports
     set paths [find_timing_paths -from $ports -path_delay max -group_path_count 1]
   } else {
-    set_output_delay [expr {$budget - $insertion}] -clock clk_core $ports
+    set_output_delay [expr {$budget - $arrival}] -clock $clock $ports
     set paths [find_timing_paths -to $ports -path_delay max -group_path_count 1]
   }
   if {[llength $paths] != 1} {
@@ -204,12 +267,17 @@ proc margin {name ports side budget insertion} {
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set port [get_full_name [expr {$side eq "input" ? [get_property $path startpoint] : [get_property $path endpoint]}]]
-  verdict margin_$name [expr {$slack >= 0}] [format "%s delay %d ps at %d ps, uncertainty %d, insertion %.2f ps;\
-    worst %s, margin %.2f ps" $side $budget $period $uncertainty $insertion $port $slack]
+  set clock_period [expr {$clock eq "clk_core" ? $period : 2000}]
+  set own [expr {[dict exists $registers $port] && [dict size [dict get $registers $port]] > 0 ? \
+    [format "its register at %.2f ps" [dict get $registers $port arrival]] : "no register listed"}]
+  verdict margin_$name [expr {$slack >= 0}] [format "%s delay %d ps at %d ps from %s's %s arrival %.2f ps, pin\
+    included; worst %s, %s, margin %.2f ps" $side $budget $clock_period $clock $edge $arrival $port $own $slack]
 }
-margin request_inputs [get_ports {req_valid req_opcode* req_tag* req_lane_*}] input 380 $late
-margin ret_credit [get_ports ret_credit] input 470 $late
-margin req_ready [get_ports req_ready] output 470 $early
-margin return_outputs [get_ports {ret_valid ret_tag* ret_lane_*}] output 470 $early
+margin request_inputs {req_valid req_opcode* req_tag* req_lane_*} clk_core input 380
+margin ret_credit ret_credit clk_core input 470
+margin req_ready req_ready clk_core output 470
+margin return_outputs {ret_valid ret_tag* ret_lane_*} clk_core output 470
+margin ahb_inputs {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready} hclk input 1000
+margin ahb_outputs {hrdata* hreadyout hresp} hclk output 1000
 
 finish

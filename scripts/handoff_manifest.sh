@@ -25,6 +25,7 @@ describe() {
     acu_func_ff.lib) echo "functional mode (scan_en held at 0), FF, extracted wires, 5% derates" ;;
     acu_shift_ss.lib) echo "scan shift at 100 MHz with scan_en left free, so that it carries scan_en's checks, SS" ;;
     acu_shift_ff.lib) echo "scan shift at 100 MHz with scan_en left free, so that it carries scan_en's checks, FF" ;;
+    acu_*_clocks.txt) echo "written with the Liberty view of the same name: each clock's register nearest the mean arrival, with its early and late arrival from the clock pin, and the register of each port's worst path" ;;
     acu_ss.spef) echo "parasitics of the final routing from the kit's one set of RC rules, for the SS views" ;;
     acu_ff.spef) echo "the same extraction as acu_ss.spef, for the FF views" ;;
     acu_func.sdc) echo "functional constraints of the 1.06 GHz grade (clk_core 943 ps) as the final netlist is timed, port budgets referred to one register clock pin for both corners" ;;
@@ -46,15 +47,15 @@ describe() {
   echo "layout serves both speed grades, 1.06 GHz (943 ps) and 1.2 GHz (833 ps), so every view serves both, but"
   echo "for the functional constraints, of which each grade has its own. The Liberty views carry no clock period."
   echo
-  echo "==================== ============= ==========================================================================="
-  echo "File                 Bytes         Content"
-  echo "==================== ============= ==========================================================================="
-  for file in acu.gds acu.lef acu.def acu.v acu_lvs.v acu_func_ss.lib acu_func_ff.lib acu_shift_ss.lib \
-      acu_shift_ff.lib acu_ss.spef acu_ff.spef acu_func.sdc acu_fast_func.sdc acu_shift.sdc slice/slice.tcl \
-      slice/queries.tcl; do
+  echo "======================== ============= ==========================================================================="
+  echo "File                     Bytes         Content"
+  echo "======================== ============= ==========================================================================="
+  for file in acu.gds acu.lef acu.def acu.v acu_lvs.v acu_func_ss.lib acu_func_ss_clocks.txt acu_func_ff.lib \
+      acu_func_ff_clocks.txt acu_shift_ss.lib acu_shift_ss_clocks.txt acu_shift_ff.lib acu_shift_ff_clocks.txt \
+      acu_ss.spef acu_ff.spef acu_func.sdc acu_fast_func.sdc acu_shift.sdc slice/slice.tcl slice/queries.tcl; do
     test -s "$folder/$file"
-    printf '%-20s %-13s %s\n' "$file" "$(stat -c %s "$folder/$file")" "$(describe "$file")"
+    printf '%-24s %-13s %s\n' "$file" "$(stat -c %s "$folder/$file")" "$(describe "$file")"
   done
-  echo "==================== ============= ==========================================================================="
+  echo "======================== ============= ==========================================================================="
 } > "$folder/MANIFEST.rst"
 echo "manifest: $(ls "$folder" | wc -l) entries, run $run, commit $commit"
