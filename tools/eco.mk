@@ -14,7 +14,7 @@ ECO_SPARE_LIBS = $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_
 ECO_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AO21x1_ASAP7_75t_R \
   OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
 
-.PHONY: eco-metal eco-metal-finish eco-metal-views eco-metal-cases
+.PHONY: eco-metal eco-metal-finish eco-metal-views eco-metal-cases eco-register eco-register-views
 
 eco-metal:
 	rm -rf $(ECO_WORK)
@@ -66,7 +66,7 @@ eco-metal:
 	  --liberty $(ECO_SPARE_LIBS) --plan $(ECO_WORK)/cone/plan.tcl
 
 	ECO_START_ODB=$(abspath $(ECO_RELEASE))/6_final.odb ECO_PLAN=$(ECO_WORK)/cone/plan.tcl ECO_REPORTS=$(ECO_WORK)/layout \
-	  ECO_ODB=$(ECO_RESULTS)/5_route.odb $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_metal.tcl \
+	  ECO_PAIRS=$(ECO_WORK)/layout/pairs.txt ECO_ODB=$(ECO_RESULTS)/5_route.odb $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_metal.tcl \
 	  > $(ECO_WORK)/layout/eco_metal.log 2>&1 || { grep '^eco: FAIL' $(ECO_WORK)/layout/eco_metal.log \
 	  || tail -20 $(ECO_WORK)/layout/eco_metal.log; exit 1; }
 	grep '^eco: ' $(ECO_WORK)/layout/eco_metal.log
@@ -76,8 +76,11 @@ eco-metal:
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp | tee $(ECO_WORK)/layers.txt
 	grep -q '^eco: base layers unchanged' $(ECO_WORK)/layers.txt
 
-# the patched layout's netlist against the patched RTL
-	$(MAKE) equivalence EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_WORK)/equivalence \
+# The patched layout's netlist against the patched RTL. A new register stands on a spare flop, which the proof
+# takes under the register's synthesized name, so that eqcheck pairs it with the RTL's register.
+	python3 scripts/eco_cones.py rename --netlist $(ECO_RESULTS)/6_final.v --pairs $(ECO_WORK)/layout/pairs.txt \
+	  --out $(ECO_WORK)/paired.v
+	$(MAKE) equivalence EQUIV_NETLIST=$(ECO_WORK)/paired.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_WORK)/equivalence \
 	  EQUIV_HINTS=$(ECO_WORK)/synth/stages RTL_FILES="$(ECO_RTL_FILES)" > $(ECO_WORK)/equivalence.log 2>&1 \
 	  || { tail -5 $(ECO_WORK)/equivalence.log; exit 1; }
 	grep -h 'Verdict' $(ECO_WORK)/equivalence.log
@@ -92,6 +95,15 @@ eco-metal-finish:
 eco-metal-views:
 	ln -sfn eco_metal $(ECO_RESULTS)/../eco
 	$(MAKE) handoff-views LAYOUT_WORK=$(ECO_WORK)/flow RUN=eco_metal
+
+# the second trial: a patch that adds a register, which the stage puts on a spare flop
+ECO_REGISTER_WORK = build/eco_register
+
+eco-register:
+	$(MAKE) eco-metal ECO_PATCH=tests/cases/eco_register_trial.patch ECO_WORK=$(ECO_REGISTER_WORK)
+
+eco-register-views:
+	$(MAKE) eco-metal-views ECO_WORK=$(ECO_REGISTER_WORK)
 
 # the stage's own bad input: a patch that needs more spares than the layout carries
 eco-metal-cases:

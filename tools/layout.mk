@@ -41,7 +41,8 @@ place-check: place
 	  $(LAYPNR) -exit flow/write_netlist.tcl > $(LAYOUT_RESULTS)/3_place_netlist.log 2>&1
 	@echo "placed DEF $(LAYOUT_RESULTS)/3_place.odb.def, netlist $(LAYOUT_RESULTS)/3_place.v"
 
-# the placed check's bad input: an ordinary register without its clock, where only spare flops may be unclocked
+# the placed check's bad inputs: a spare flop without its clock, which no register may lack, and one on the
+# fabric clock
 place-check-cases:
 	mkdir -p build/cases
 	ODB=$(LAYOUT_RESULTS)/3_place.odb BAD_ODB=$(abspath build/cases/unclocked_flop.odb) \
@@ -49,7 +50,12 @@ place-check-cases:
 	! ODB=$(abspath build/cases/unclocked_flop.odb) SDC=$(LAYOUT_SDC) CONSTRAINTS_LOG=$(abspath build/cases/unclocked_flop_constraints.log) \
 	  $(LAYPNR) -exit scripts/check_placed.tcl > build/cases/unclocked_flop.log 2>&1
 	grep 'constraints: .* warnings' build/cases/unclocked_flop.log
-	grep 'There are 55 unclocked' build/cases/unclocked_flop_constraints.log
+	grep 'There is 1 unclocked register/latch pin' build/cases/unclocked_flop_constraints.log
+	ODB=$(LAYOUT_RESULTS)/3_place.odb BAD_ODB=$(abspath build/cases/spare_flop_on_hclk.odb) \
+	  $(LAYPNR) -exit tests/cases/spare_flop_on_hclk.tcl > build/cases/spare_flop_on_hclk_make.log 2>&1
+	! ODB=$(abspath build/cases/spare_flop_on_hclk.odb) SDC=$(LAYOUT_SDC) CONSTRAINTS_LOG=$(abspath build/cases/spare_flop_on_hclk_constraints.log) \
+	  $(LAYPNR) -exit scripts/check_placed.tcl > build/cases/spare_flop_on_hclk.log 2>&1
+	grep 'spare flop spare_1_flop is not on the net of clk_core' build/cases/spare_flop_on_hclk.log
 
 place-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_RESULTS)/3_place.odb.def IMAGE=$(LAYOUT_RESULTS)/3_place.png \
