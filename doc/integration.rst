@@ -385,17 +385,23 @@ function. ``make eco-metal ECO_PATCH=PATCH ECO_START=FOLDER`` then runs the stag
 #. Each such register's cone is cut at register outputs, input ports and SRAM outputs, and is mapped onto the spare
    kinds alone.
 #. Each mapped gate takes the nearest free spare of its kind within 40 um of its cone, and the changed register's D
-   pin is moved to the new logic. A new register takes a spare flop, whose clock pin is joined to the nearest leaf net
-   of clk_core's tree. No cell is added, removed, moved or resized, which the stage checks cell by cell.
+   pin is moved to the new logic. A new register of clk_core takes the nearest free spare flop, whose D is joined to
+   the new logic and whose output to the register's loads. Its clock pin stays on the leaf of clk_core's tree that
+   the release gave it. No cell is added, removed, moved or resized and no clock pin moves, which the stage checks
+   cell by cell and pin by pin.
 #. Only the touched nets are routed again, and the route must end without a violation.
 #. The result is written as a flow variant of its own, with its GDS, and the GDS is compared with the release's
    layer by layer. The stage fails if any cell or base layer differs. ``make eco-metal-views`` then writes every
    hand-off view from it.
-#. The new layout's netlist is proved equal to the patched RTL.
+#. The new layout's netlist is proved equal to the patched RTL. A spare flop that holds a new register is given to
+   the equivalence checker under that register's synthesized name, so that the two are paired. Under its spare
+   name the checker found no partner for the flop, and the proof of the register trial ended after 9 minutes with
+   no answer. Paired, it ended in 12 seconds.
 
 The stage stops with ``eco: FAIL no free KIND spare within 40 um`` when a change needs more spares, or another kind,
-than stand within reach. The trial patch in ``tests/cases/eco_trial.patch`` and the patch that exceeds the spares,
-``tests/cases/eco_too_big.patch`` (``make eco-metal-cases``), show both outcomes.
+than stand within reach. The trial patch in ``tests/cases/eco_trial.patch``, the register trial in
+``tests/cases/eco_register_trial.patch`` (``make eco-register``, judged by ``signoff/acu_eco_register.toml``) and
+the patch that exceeds the spares, ``tests/cases/eco_too_big.patch`` (``make eco-metal-cases``), show the outcomes.
 
 The chip's team receives the new GDS, DEF, netlist, SPEF, Liberty views and constraints with their MANIFEST, the list
 of changed layers, the proof against the patched RTL, and the report of the sign-off command under the ECO's own
@@ -409,8 +415,8 @@ sign-off run of the ECO's configuration must end with nothing failed, ``make han
 views, and both grades' timing must pass.
 
 A spare flop that an ECO uses is not on a scan chain, so the chip's test program loses that register's coverage
-until a later base-layer release restitches the chains. Its clock joins the tree, so the ECO's configuration must
-then drop clock_tree from [frozen] with a reason.
+until a later base-layer release restitches the chains. Its clock pin is on the tree from the release, so the ECO's
+configuration keeps clock_tree in [frozen].
 
 Known limits
 ============

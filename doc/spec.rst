@@ -550,13 +550,27 @@ about four clusters lie within 20 um of any cell west of the bank stages, and th
 any bank stage. The spares are RVT cells, never SLVT, so their leakage stays
 low and the SLVT share is not spent on them.
 
-Every spare is named spare_N_KIND, N being the cluster. Its inputs are tied low by the tie cell of its half,
-and its outputs are open. The gates and the tie cells carry dont_touch, so repair leaves them alone. The spare
-flop does not, because the clock tree builder refuses a dont_touch flop, and it needs none: its D and its clock
-pin are tied low, so it stays off the clock tree and is no timing endpoint, and it is placed after the scan chains
-are stitched, so it is on none. When the ECO stage uses a spare flop, its clock pin is joined to the nearest
-leaf net of clk_core's free tree, and it stays off the scan chains. That flop is then not scanned until a later
-base-layer release restitches the chains, which is listed with the ECO.
+Every spare is named spare_N_KIND, N being the cluster. The inputs of each gate are tied low by the tie cell of
+its half, and its outputs are open. The gates and the tie cells carry dont_touch, so repair leaves them alone.
+
+The spare flop is a register of clk_core from placement on. Its clock pin is joined to clk_core's net when it is
+placed, its D is tied low by the tie cell of its half, and its output is open, so the clock tree builder clocks it
+from a nearby leaf like any other register. It carries no dont_touch while the tree is built, because the tree
+builder refuses to move the clock pin of a dont_touch flop, and it is marked dont_touch as soon as the tree is
+built, so that no later repair resizes or removes it. An ECO that uses it joins only its D and its output, so the
+clock tree stays as released. Only a register clocked by clk_core outside every clock gate can take a spare flop.
+
+Spare flops are not scan flops and are on no scan chain, for three reasons. The chains are stitched after the
+first global placement, before the spares exist, and are ordered by place within their strips. A spare on a chain
+would drive the next flop's scan input, so its output would not be open and an ECO would have to keep that
+connection. An unused spare holds a constant, which needs no test. The cost falls on a used spare: the register
+that it holds is not scanned, so the chip's test program loses that register's coverage and must take its value
+in capture as unknown. Each ECO that uses spare flops lists those registers.
+
+A used spare flop has the design's reset in its next-state logic, as every register of this design has. The RTL
+resets synchronously, so the reset is one input of the register's D cone, which the ECO maps onto spare gates
+with the rest of the cone. No register of the design has an asynchronous reset, and a spare flop needs no reset
+pin.
 
 The figure shows the spare cells of run s10's final DEF, drawn by ``make spares-image``.
 

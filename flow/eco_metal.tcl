@@ -37,7 +37,65 @@ foreach net [$block getNets] {
 # long wire into the cone's path and takes a spare that a later fix there would need.
 set reach [expr {40.0 * [$block getDefUnits]}]
 
-# free spares by kind: every input on a tie net of the cluster, the output open
+# The leaves of the core clock's tree: nets behind buffers alone from clk_core that reach register clock
+# pins. Spare flops are sinks on them from the tree's build, and a used spare keeps its leaf.
+proc clock_leaves {} {
+  global block
+  set leaves [dict create]
+  set queue [list [[$block findBTerm clk_core] getNet]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      } elseif {[regexp {^BUF} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {$registers > 0} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        dict set leaves [$net getName] 1
+      }
+    }
+  }
+  return $leaves
+}
+set clock_leaves [clock_leaves]
+puts "eco: [dict size $clock_leaves] leaf nets in the tree of clk_core"
+
+# every register clock pin as released, which the stage must leave as it is
+set clocks_before [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set clocks_before [$inst getName] [[$iterm getNet] getName]
+  }
+}
+
+# free spares by kind: every input on a tie net of the cluster, a flop's clock on a leaf of clk_core's
+# tree, the output open
 set free [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_([a-z0-9]+?)(_\d)?$} [$inst getName] -> cluster kind]} {
@@ -49,6 +107,12 @@ foreach inst [$block getInsts] {
   set unused 1
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[$iterm getNet] eq "NULL" || ![dict exists $clock_leaves [[$iterm getNet] getName]]} {
+        set unused 0
+      }
       continue
     }
     if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_${cluster}_tie*_lo [[$iterm getNet] getName]])} {
@@ -144,73 +208,8 @@ proc free_to_edit {object} {
   }
 }
 
-# The leaves of the core clock's tree: nets behind buffers alone from clk_core that reach register clock
-# pins. A spare flop takes the nearest, so that it is clocked like its neighbours.
-proc clock_leaves {} {
-  global block
-  set leaves {}
-  set queue [list [[$block findBTerm clk_core] getNet]]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      } elseif {[regexp {^BUF} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-    if {$registers > 0} {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-        lappend leaves [list $net {*}[center $driver]]
-      }
-    }
-  }
-  return $leaves
-}
-
-proc nearest_clock_leaf {inst} {
-  global clock_leaves
-  if {![info exists clock_leaves]} {
-    set clock_leaves [clock_leaves]
-    puts "eco: [llength $clock_leaves] leaf nets in the tree of clk_core"
-  }
-  lassign [center $inst] x y
-  set best NULL
-  foreach leaf $clock_leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    eco_fail "no leaf net of clk_core's tree found for [$inst getName]"
-  }
-  return $best
-}
+# each new register and the spare flop that holds it, for the equivalence check's pairing
+set pairs [open $::env(ECO_PAIRS) w]
 
 global_route -start_incremental
 
@@ -264,11 +263,7 @@ foreach gate $eco_gates {
   free_to_edit $best
   foreach connection $connections {
     lassign $connection pin reference_kind reference_name reference_pin
-    if {$reference_kind eq "clock"} {
-      set net [nearest_clock_leaf $best]
-    } else {
-      set net [layout_net $reference_kind $reference_name $reference_pin]
-    }
+    set net [layout_net $reference_kind $reference_name $reference_pin]
     set iterm [$best findITerm $pin]
     if {$iterm eq "NULL"} {
       eco_fail "[$best getName] has no pin $pin"
@@ -284,7 +279,12 @@ foreach gate $eco_gates {
   }
   lappend used [$best getName]
   puts [format "eco: gate %s %s on %s, %.1f um from its cone" $name $kind [$best getName] [expr {$best_distance / $units}]]
+  if {$kind eq "flop"} {
+    puts "eco: register $name on [$best getName], clocked from leaf [[[$best findITerm CLK] getNet] getName]"
+    puts $pairs "[$best getName] $name"
+  }
 }
+close $pairs
 
 # each changed register takes its new next state
 foreach register $eco_registers {
@@ -350,6 +350,27 @@ if {[llength $changed] > 0} {
   eco_fail "cells differ from the release: [lrange $changed 0 9]"
 }
 puts "eco: cells unchanged ([llength [$block getInsts]] instances with their masters, places and orientations)"
+
+# every register clock pin on its released net
+set moved {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  set now ""
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set now [[$iterm getNet] getName]
+  }
+  set before ""
+  if {[dict exists $clocks_before [$inst getName]]} {
+    set before [dict get $clocks_before [$inst getName]]
+  }
+  if {$now ne $before} {
+    lappend moved "[$inst getName]: $before -> $now"
+  }
+}
+if {[llength $moved] > 0} {
+  eco_fail "clock pins differ from the release: [lrange $moved 0 9]"
+}
+puts "eco: clock pins unchanged ([dict size $clocks_before] pins on their released nets)"
 
 # nets whose wires differ, the router's neighbours included
 set rerouted {}

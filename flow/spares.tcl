@@ -115,6 +115,11 @@ proc nearest_free {target_x target_y width reach_x reach_y} {
   return $best
 }
 
+# Each spare flop is a sink of the core clock before the tree is built, so the tree builder clocks it from
+# a nearby leaf and an ECO that uses it leaves the tree as it is. The flop stays free of dont_touch here,
+# since the tree builder must move its clock pin to a leaf; the tree step marks it after the build.
+set clock_net [[$block findBTerm clk_core] getNet]
+
 set clusters 0
 for {set j 0} {$j < $rows} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
@@ -139,6 +144,9 @@ for {set j 0} {$j < $rows} {incr j} {
         if {$name eq "TIELOx1"} {
           set tie_net [odb::dbNet_create $block spare_${clusters}_${kind}_lo]
           [$inst findITerm L] connect $tie_net
+        } elseif {$name eq "DFFHQNx1"} {
+          [$inst findITerm CLK] connect $clock_net
+          [$inst findITerm D] connect $tie_net
         } else {
           foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {

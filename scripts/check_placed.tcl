@@ -18,28 +18,36 @@ set handle [open $log_file]
 set text [read $handle]
 close $handle
 
-# The spare flops have their clock pins tied low until an ECO uses them, so they alone may be unclocked.
-set spare_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
-    incr spare_flops
-  }
-}
-set unclocked_spares [regexp -all -line {^  spare_[0-9]+_flop/CLK$} $text]
-if {[regexp -line {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $text -> unclocked] &&
-    $unclocked == $unclocked_spares && $unclocked == $spare_flops} {
-  regsub -line {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $text {} text
-}
 set timing_warnings [regexp -all -line {^(\[WARNING STA-[0-9]+\]|Warning:) } $text]
 if {$timing_warnings > 0} {
   error "constraints: $timing_warnings warnings, see $log_file"
+}
+
+# Spare flops are sinks of the core clock like every other register, with D on their cluster's tie.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk_core] getNet]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_flop$} [$inst getName] -> cluster]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+    error "spare flop [$inst getName] is not on the net of clk_core"
+  }
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL" || ![string match spare_${cluster}_tie*_lo [$data getName]]} {
+    error "spare flop [$inst getName] has its D off the cluster's tie"
+  }
+  incr spare_flops
+}
+if {$spare_flops == 0} {
+  error "no spare flop in the placed design"
 }
 
 # placement
 check_placement -verbose
 
 # memories fixed, inside the core and apart
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set memories {}
 foreach inst [$block getInsts] {
@@ -64,4 +72,4 @@ foreach inst [$block getInsts] {
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-puts "placed design checked: constraints, placement, [llength $memories] macros, supplies"
+puts "placed design checked: constraints, $spare_flops spare flops, placement, [llength $memories] macros, supplies"

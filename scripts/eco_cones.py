@@ -297,9 +297,9 @@ def plan(arguments):
             kind = SPARE_KINDS[master]
             handle.write(f'  {{{tcl_word(name)} {kind} {{{" ".join(connections)}}} '
                          f'{{{" ".join(tcl_word(anchor) for anchor in sorted(anchors.get(name, [])))}}}}}\n')
-        # a new register on a spare flop, clocked from the nearest leaf of the core clock's tree
+        # a new register on a spare flop, whose clock stays on the leaf that the tree gave it
         for output, register in sorted(new_registers.items()):
-            connections = f'{{D {reference(output)}}} {{CLK clock - -}} {{QN net {tcl_word(flop_net(register))} -}}'
+            connections = f'{{D {reference(output)}}} {{QN net {tcl_word(flop_net(register))} -}}'
             handle.write(f'  {{{tcl_word(register)} flop {{{connections}}} '
                          f'{{{" ".join(tcl_word(anchor) for anchor in sorted(flop_anchors[register]))}}}}}\n')
         handle.write('}\n')
@@ -313,6 +313,21 @@ def plan(arguments):
     if new_registers:
         kinds['flop'] = len(new_registers)
     print(f'mapped cone: {len(gates)} gates, ' + ', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items())))
+
+
+def rename(arguments):
+    text = open(arguments.netlist).read()
+    pairs = [line.split() for line in open(arguments.pairs) if line.strip()]
+    for spare, register in pairs:
+        if re.search(r'^\s*\w+\s+\\' + re.escape(register) + r'\s', text, flags=re.M):
+            fail(f'register {register} is in the netlist of the layout already')
+        pattern = re.compile(r'^(\s*DFF\w+\s+)' + re.escape(spare) + r'(\s*\()', flags=re.M)
+        text, count = pattern.subn(lambda match: f'{match.group(1)}\\{register} {match.group(2)}', text)
+        if count != 1:
+            fail(f'spare flop {spare} is on {count} lines of {arguments.netlist}, not one')
+    open(arguments.out, 'w').write(text)
+    print(f'paired {len(pairs)} spare flops with their registers: '
+          + ' '.join(f'{spare}={register}' for spare, register in pairs))
 
 
 parser = argparse.ArgumentParser()
@@ -335,5 +350,9 @@ command.add_argument('--mapped', required=True)
 command.add_argument('--leaves', required=True)
 command.add_argument('--liberty', nargs='+', required=True)
 command.add_argument('--plan', required=True)
+command = commands.add_parser('rename')
+command.add_argument('--netlist', required=True)
+command.add_argument('--pairs', required=True)
+command.add_argument('--out', required=True)
 arguments = parser.parse_args()
-{'cut': cut, 'extract': extract, 'plan': plan}[arguments.command](arguments)
+{'cut': cut, 'extract': extract, 'plan': plan, 'rename': rename}[arguments.command](arguments)
