@@ -129,6 +129,13 @@ puts "memory clocks: $index memories hung on the tree, banks $trunk_memories on 
 global_connect
 detailed_placement
 
+# Spare flops, now on leaves of the tree, are held from here on, so that no repair resizes or removes them.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port budgets follow the tree, so the constraints are read again now that it is built.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
