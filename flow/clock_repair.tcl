@@ -142,6 +142,7 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_derate.tcl]
 
 repair_timing_helper
 detailed_placement

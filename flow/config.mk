@@ -19,13 +19,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 6 ps worse again, so the flow aims at 15 for 10 at sign-off.
 export SCAN_EN_FREE = 1
 export HOLD_SLACK_MARGIN = 15
+# From the clock tree on, the hold repair pads with the kit's RVT delay cells (flow/hold_cells.tcl).
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The SRAM has a typical view only, which sign-off takes 1.1 times late, and the kit's own cells lose 1.4 to
-# 1.5 times from TT to SS. Its clock comes about 100 ps before B2's registers, and the paths into it lose that
-# time, so the layout takes its setup checks 1.5 times late. Its delays taken so late from placement on made the
-# repair rebuild the bank pipelines and overflow the route (runs s5 and s6), so only the repair on extracted
-# wires takes them so (ECO_SRAM_LATE_DERATE).
+# 1.5 times from TT to SS. Its clock comes about 75 ps before B2's registers, and the paths into it lose that
+# time, so the layout takes its setup checks 1.5 times late. From the clock tree on, the repairs also take its
+# delays 1.5 times late, so that the read into B2 keeps the time that such an SRAM needs. Taken so from placement
+# on, they made the repair rebuild the bank pipelines and overflow the route (runs s5 and s6).
 export SRAM_CHECK_DERATE = 1.5
+export SRAM_DELAY_DERATE = 1.5
 
 # The estimate on global routes read the bank loop about 20 ps better than sign-off did, so repair before
 # detailed routing aims that much further.
@@ -58,9 +61,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+# Leaves are BUFx6f, each clocking up to 32 registers within 30 um, and each gated tree starts on a BUFx12f. The
+# BUFx12f leaves of release 1.2 clocked 10 or 11 registers each and drew more internal power than their nets drew
+# in switching, so the clock buffers take about 5.8 mW here against 9.6 mW (runs p1 to p15).
 export PRE_CTS_TCL = flow/clock_tree.tcl
-export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 20 -repair_clock_nets
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/clock_repair.tcl
 export MEMORY_CLOCK_TRUNK = 0 1 2 3 4 5 6 7

@@ -3,6 +3,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] padding.tcl]
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 
 # The nets in the violations that a route left lose their wires and are routed again. Extraction refuses
 # a layout with a short.
@@ -53,9 +54,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# The repair on extracted wires also takes the SRAM's delays ECO_SRAM_LATE_DERATE times late, so that the read
-# into B2 passes in the what-if of an SRAM as slow as the kit's own cells at SS. Earlier stages, on estimated
-# wires, rebuilt the bank pipelines for it and overflowed the route (runs s5 and s6).
+# The repair on extracted wires takes the SRAM's delays ECO_SRAM_LATE_DERATE times late, as the repairs from the
+# clock tree on do, so that the read into B2 passes in the what-if of an SRAM as slow as the kit's own cells at SS.
 if {[info exists ::env(ECO_SRAM_LATE_DERATE)]} {
   set_timing_derate -late $::env(ECO_SRAM_LATE_DERATE) -cell_delay [get_lib_cells */fakeregfile_128x64]
   report_worst_slack -max

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
+source [file join [file dirname [info script]] sram_derate.tcl]
 detailed_placement
 
 # The bands' east ends hold the bank pipelines and the return collector, and M6 also carries the outer memory
