@@ -8,7 +8,8 @@ LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/asap7/acu/base
 LAYPNR = $(shell command -v laypnr)
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line; the flow unsets SDC_FILE after
-# synthesis, so the scan swap reads the constraints again under a name of its own
+# synthesis, so the scan swap reads the constraints again under a name of its own; the routed hold repair
+# leaves ends that meet its margin as they are (-hold_missed_only)
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYPNR) \
@@ -17,7 +18,8 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/conf
   FLOW_SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   $(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1="\2"/p' $(LAYOUT_OUTLINE)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
-  NUM_CORES=$(LAYOUT_CORES)
+  NUM_CORES=$(LAYOUT_CORES) \
+  ECO_HOLD_REPAIR_ARGS=-hold_missed_only
 
 # Later stages go on from the saved databases. The netlist copy counts as old, so that placement is not redone.
 LAYOUT_STAGE = $(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
