@@ -193,9 +193,10 @@ AHB-Lite outputs          499.3 ps (hrdata[0])           499.3 ps (hrdata[0])
 ========================= ============================== ==============================
 
 Each margin counts from the reference register of the view's clock table, at its late arrival for inputs and its
-early arrival for outputs, with the driver's delay to the macro's clock pin added, as sign-off times the budgets.
-Sign-off also credits the clock path that the reference shares with the port's register, which the read-back does
-not. Before release 1.3 the read-back counted from the ends of the view's insertion range instead, the late end
+early arrival for outputs, with the driver's delay to the macro's clock pin added. That is the safe side of each.
+Sign-off times the same budgets with the reference's late arrival at the outputs too, and credits the clock path
+that the reference shares with the port's register, so its output margins read about 30 ps higher than the
+read-back's. Before release 1.3 the read-back counted from the ends of the view's insertion range instead, the late end
 (266.8 ps) for inputs and the early end (143.4 ps, the SRAM clock trunk's) for outputs, which gave 56.3 ps, 81.1 ps,
 20.1 ps and 18.1 ps for the four clk_core groups at 833 ps. req_ready and every ret\_ output come from registers,
 and every req\_ input and ret_credit goes straight to a register or through the admission logic. The worst port of

@@ -143,7 +143,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_derate.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
-repair_timing_helper
+repair_setup_then_hold repair_timing_helper
 detailed_placement
 check_placement -verbose

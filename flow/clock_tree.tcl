@@ -11,7 +11,6 @@ foreach inst [$block getInsts] {
 }
 
 source [file join [file dirname [info script]] padding.tcl]
-source [file join [file dirname [info script]] hold_cells.tcl]
 
 # clock wires on M5
 set_wire_rc -clock -layer M5

@@ -79,9 +79,12 @@ export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
 
 # Repair on the routed database times extracted wires, which read hold within about 2 ps of sign-off, so
-# its margins are smaller than those before the route.
+# its margins are smaller than those before the route. Paths from scan_in read up to 5 ps better than at sign-off,
+# so their capture flops take that much more hold uncertainty in the repair (flow/eco.tcl).
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_UNCERTAINTY = 10
+export ECO_SCAN_IN_HOLD_ALLOWANCE = 5
 export ECO_SRAM_LATE_DERATE = 1.5
 
 # final report

@@ -3,7 +3,6 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] padding.tcl]
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
 
 # The nets in the violations that a route left lose their wires and are routed again. Extraction refuses
 # a layout with a short.
@@ -73,10 +72,27 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
+# Hold from scan_in reads up to 5 ps better here than at sign-off, which refers the port's budget to a register
+# picked at each corner (run t1: 12.6 ps here, 8.0 ps at sign-off), so the chains' first flops are repaired with
+# that much more uncertainty.
+set first_flops 0
+foreach port [get_ports scan_in*] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set_clock_uncertainty -hold [expr {$::env(ECO_HOLD_UNCERTAINTY) + $::env(ECO_SCAN_IN_HOLD_ALLOWANCE)}] \
+      [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+    incr first_flops
+  }
+}
+puts "eco: $first_flops chain inputs with the scan_in hold allowance"
+report_worst_slack -min
+
 # Hold is repaired only where the margin is missed. Called without need, the repair pads ends that meet
-# it narrowly, a thousand buffers and their rerouting for no gain at sign-off.
+# it narrowly, a thousand buffers and their rerouting for no gain at sign-off. The router's own option that keeps
+# it to the ends that miss comes from the make include (ECO_HOLD_REPAIR_ARGS).
 if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_REPAIR_ARGS)
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
 }
 
 # the standing cells stay locked while new and resized ones settle

@@ -171,9 +171,9 @@ proc layout_net {kind name pin} {
         eco_fail "port $name is not in the layout"
       }
       set net [$bterm getNet]
-      # an input's own buffer, where it has one, drives the new load
+      # an input's own buffer, where it has one, drives the new load; the hold repair may have made it a delay cell
       set loads [$net getITerms]
-      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         foreach iterm [[[lindex $loads 0] getInst] getITerms] {
           if {[$iterm isOutputSignal]} {
             return [$iterm getNet]

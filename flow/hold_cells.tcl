@@ -1,14 +1,9 @@
-# The kit's delay cells stay barred in placement, where the repair would take them as buffers, and serve the hold
-# repair from the clock tree on: one delay cell holds an end that takes two or three BUFx2 cells, at a fraction
-# of their input load and internal power. The stage's later set_dont_use reads the list without them.
-set barred {}
-foreach pattern $::env(DONT_USE_CELLS) {
-  foreach cell [get_lib_cells -quiet $pattern] {
-    set name [get_name $cell]
-    if {$name ni $::env(HOLD_BUFFER_CELLS)} {
-      lappend barred $name
-    }
-  }
+# The kit's delay cells serve the hold repair alone. One holds an end that takes two or three BUFx2 cells, at a
+# fraction of their input load and internal power. Left free for the setup repair, they became repair and port
+# buffers (run t1), so they are freed only while hold is repaired.
+proc repair_setup_then_hold {repair} {
+  {*}$repair -setup
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  {*}$repair -hold
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
 }
-set ::env(DONT_USE_CELLS) [lsort -unique $barred]
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
