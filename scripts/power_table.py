@@ -250,9 +250,9 @@ def attribute(instances):
             if unit:
                 units[name] = unit
 
-    # clock network, back from every clock pin through buffers, inverters and gates
+    # clock network, back from every clock pin through buffers, inverters and gates; spare flops are sinks too
     clock = set()
-    pending = [bit for name, (cell, pins) in instances.items() if not name.startswith('spare_')
+    pending = [bit for name, (cell, pins) in instances.items()
                for pin, bits in pins.items() if pin in CLOCK_PINS for bit in bits]
     while pending:
         driver = drivers.get(pending.pop())
