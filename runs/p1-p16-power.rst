@@ -109,3 +109,17 @@ keeps the read whole: the routed repair ends with +9.9 to +13.4 ps in that view.
 carry the derate from the tree on (review row R34); sign-off and the views read the project's constraints.
 
 p15 is the layout of release 1.3's flow, with the spare flops on the tree (run t1 and the closing run).
+
+Test layouts t1 to t1c
+----------------------
+
+t1 is p15's flow with the spare flops on the tree, built from synthesis in the main build folder, and timed by
+sign-off for acu_fast (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``). Setup passed
+at +33.0 ps, but hold at FF was 8.0 ps, from scan_in[1] to the first flop of its chain, which the routed repair had
+read at 12.6 ps. A fresh review of the changes on t1 (review rows R39 to R46) also found the delay cells serving as
+repair and port buffers. t1b raised the routed repair's hold margin to 16 ps: hold 14.3 ps, but the repair padded
+1,176 ends. t1c freed the delay cells for the hold repair alone, gave the chains' first flops 5 ps more hold
+uncertainty in the routed repair and kept that repair to the ends that miss its margin: hold 10.9 ps at FF, the
+logic at 37.46 mW in the estimate, and no delay cell outside the hold buffers but 55 port buffers that the hold
+repair sized. Two more layouts of t1c's flow (not kept) tried gated trees rooted on BUFx6f (logic 37.47 mW, overflow
+481) and a setup margin of 20 ps before the route (38.14 mW), and neither was taken. Run r21 repeats t1c.

@@ -3,7 +3,7 @@ r01-synth,adbb448,synthesis,-376,-192603,,,,8128,slow corner ideal clocks; only 
 r02-place,97f032f,placement,9.1,0,6.1,0,,9309,slow corner ideal clocks placement wires; 63.8% placed; 594 gcell edges over adjusted capacity with free tracks
 r03-route,24630e0+6cdb4cb,sign-off,32.9,0,7.1,3,18,7792,make signoff; setup SS hold FF from sign-off; 3 gcell edges over adjusted capacity by one track with free tracks; drc 18 M6.W.2 markers fixed after the run; 54751 placed cells 69.2%
 r04-signoff,0312b63,sign-off,47.5,0,7.3,3,0,7813,make signoff; every check but record passes (gatesim and drc failed only on stale pending rows); drop 2.59%; 55130 placed cells 69.3%; SLVT 10.9%
-r05-record,81c3c5b,sign-off,see r04,,,,0,,signoff run --record on r04's layout: 28 checks pass; record failed only on its stale pending row, since removed
+r05-record,81c3c5b,sign-off,see r04,,,,0,,signoff run --record on r04's layout: 28 checks pass; record failed only on its stale pending row (since removed)
 r06-signoff,ca87361,sign-off,47.5,0,7.3,3,0,7813,make signoff: SIGNOFF PASS and every own check; layout identical to r04; bench checks read uncommitted testbench edits so not a clean run of one commit
 g1-grid-sparse,ca87361+uncommitted,sign-off checks,29.4,0,8.7,5,0,7809,M8 0.40 um over one rail in 20 per net with 444 rail-to-M8 stacks; grid ir slack routing drc pass; electrical fails 6 slew pins at SS (0.362 ns vs 0.32); drop 1.86% VDD 1.85% VSS at clock buffers; 230 first-pass route violations cleared by route repair
 g2-grid-every-rail,29b74ad,sign-off checks,33.9,0,8.9,21,0,7794,M8 0.20 um over every rail with 4440 stacks halfway between M9 straps; grid ir slack electrical routing drc pass; drop 1.19% VDD 1.37% VSS at SRAM bank 6; cells 4.8/4.9 mV; 450 first-pass route violations cleared by route repair
@@ -43,3 +43,9 @@ e2-trial-eco-release,7d00bcf on r17's layout,ECO sign-off,49.4 (833) 159.4 (943)
 r17-closing,7d00bcf,sign-off,49.4 (acu_fast) 159.4 (acu),0,11.7,254,0,8001,make signoff from a clean checkout: SIGNOFF PASS acu and acu_fast (29 checks each; record compared 18 of 18); every project check passed; layout byte-identical to r15's; SRAM what-if repeated: read into B2 -34.0 to -16.2 ps (miss recorded); release 1.2
 r18-release-acu,7d00bcf (r17 build),release sign-off,159.4,0,11.7,254,0,8001,signoff run --release for acu: SIGNOFF PASS with release true and no check unrun; record compared 18 of 18
 r19-release-acu-fast,7d00bcf (r17 build),release sign-off,49.4,0,11.7,254,0,8001,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record compared 18 of 18
+p15-clusters-32,0106cfa (flow from r17's netlist),routed ECO stage,13.4 (833 SRAM 1.5x),,12.8,146,0,,BUFx6f leaves 32 within 30 um; delay cells from the tree on; SRAM delays 1.5x late from the tree on; logic 36.89 mW estimate (r17 41.82 on the same scale)
+t1-test-layout,0106cfa+spares,sign-off timing acu_fast,33.0,0,8.0,,0,,hold at FF 8.0 ps from scan_in[1]; delay cells used as repair and port buffers (review R40 R41)
+t1c-test-layout,8924c43,sign-off timing acu_fast,32.1,0,10.9,,0,7714,delay cells for hold alone; scan_in hold allowance in the routed repair; logic 37.46 mW estimate
+r21-record,8924c43,sign-off,142.1 (acu) 32.1 (acu_fast),0,10.9,486,0,7714,make signoff --record from a clean checkout: SIGNOFF PASS acu and acu_fast (28 checks each); logic 36.51/40.64 mW and clock network 6.34/7.07 mW; SRAM what-if +14.0 to +26.2 ps; power table failed its cross-check (spare-flop leaves unattributed; fixed in 1c11607); 55405 placed cells
+e4-trial-eco,8924c43 on r21's layout,ECO sign-off,32.1 (833) 142.1 (943),0,10.9,,0,7714,gates-only trial: 17 spares 41 nets; acu_eco SIGNOFF PARTIAL 23 passed none failed (record written); acu_eco_943 8 passed; handoff-check passed
+e5-trial-eco-register,8924c43 on r21's layout,ECO sign-off,31.1 (833),0,10.9,,0,7714,register-adding trial on spare_26_flop: 32 spares 63 nets; stage proof EQUIVALENT; acu_eco_register SIGNOFF PARTIAL 23 passed none failed with clock_tree frozen (0 changes); handoff-check passed
