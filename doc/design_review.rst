@@ -12,7 +12,10 @@ the specification's pin table and the testbench. R20 to R24 came from a review o
 1.2's changes (the spare cells and the metal-only ECO stage, the SRAM clock trunk and the hold margin), by a
 reviewer given the requirements, the specification and the change. R31 to R37 came from a review of a delay of
 B2's clock, by a reviewer given the requirements, the specification, the change and run s15. That change was taken
-back before release 1.2 (R38), so their fixes stand for a later release. A run named test=NAME is a run of the self-checking testbench selected by
+back before release 1.2 (R38), so their fixes stand for a later release. R39 to R46 came from a review of release
+1.3's changes (the clock tree plan, the delay cells in the hold repair, the SRAM delay derate from the tree on, the
+spare flops on the tree with the register-adding ECO, the read-back's reference register and the power table), by a
+reviewer given the requirements, the specification, the change and the test layout t1. A run named test=NAME is a run of the self-checking testbench selected by
 that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
 cases of R1 to R8. Every run is also repeated from random register and memory contents.
 
@@ -212,10 +215,9 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
        and the flop is on no scan chain and has no reset, so in shift it captures from toggling scan flops and
        gives the chip's ATPG an unknown value.
      - major
-     - None in the base layers of release 1.2. The trial ECO uses gates only. The integration notes say that an
-       ECO which uses a spare flop must drop clock_tree from [frozen] with a reason and loses that register's
-       scan, and the README lists the stage's undecided proof for it. Spare flops on the tree and on a chain
-       need a base-layer release.
+     - None in the base layers of release 1.2, whose trial ECO uses gates only. Release 1.3 puts the spare flops
+       on the tree and pairs a used spare in the stage's proof (R46). They stay off the chains, so a register
+       that an ECO adds has no scan.
      - a scratch patch that adds a register, run through the stage and sign-off's logic checks (not kept)
    * - R26
      - With the SRAM's delays and checks 1.5 times late, the read into B2 still misses at 833 ps in every bank, by
@@ -293,7 +295,8 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
      - minor
      - None. Sign-off and the hand-off views read the project's constraints, not the flow's. In release 1.2 the
        flow's constraints carry the SRAM's check derate from the tree on and its delay derate after the routed
-       repair, so R29's fix covers the routed repair's constraints only.
+       repair, so R29's fix covers the routed repair's constraints only. From release 1.3 the repairs take the
+       delay derate from the tree on, set by the flow's hooks, so the flow's constraints carry it from there.
      - reading
    * - R35
      - The paths out of B2 were said to have more than 100 ps to give. Some had less: on r15's layout B2 into the
@@ -326,3 +329,71 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
        release needs the read-back to count from the mean that the constraints use, or a delay that keeps the
        range, and a closing run of that commit.
      - make handoff-check on r20's trial ECO views (runs/s12-s15-b2-clock-delay.rst)
+   * - R39
+     - Clock tree plan. Release 1.2's 857 BUFx12f leaves clocked 10 or 11 registers each and drew 3.7 mW of
+       internal power against 2.4 mW of switching on their nets, so the clock network took 9.9 mW of the logic's
+       41.2 mW. The stronger tree of BUFx6f leaves then clocked the registers about 12 ps earlier at SS while the
+       SRAM trunk stayed, and the routed repair's SRAM-late slack fell from -37.2 to -60.4 ps (run p9).
+     - moderate
+     - BUFx6f leaves with clusters of up to 32 registers within 30 um, gated trees rooted on BUFx12f, and the
+       repairs from the tree on taking the SRAM's delays 1.5 times late (p15: +13.4 ps). The review measured the
+       test layout's skew at 30.2 ps at SS and 23.3 ps at FF, port registers within 12.8 ps of the mean against
+       the 41.7 ps bar, and a clock slew of at most 46 ps at a register.
+     - runs p1 to p16 (runs/p1-p16-power.rst), the closing run's clock report, power table and SRAM what-if
+   * - R40
+     - The delay cells were freed for the whole session from the tree on, so the setup repair used them too. On
+       test layout t1, 1,329 of 5,856 delay cells were repair buffers (825) and port buffers (500). ret_lane_data
+       [208]'s output buffer was an HB1xp67, 106.6 ps at SS with a 148 ps slew, where a BUFx2 takes 66.5 ps, and
+       the read-back gave the return outputs 53.5 ps at 833 ps. The metal-only ECO found an input's own buffer by a
+       BUF name and would have missed such a delay cell.
+     - moderate
+     - The delay cells are freed only while hold is repaired, after the tree, at global route (the flow's helper
+       is wrapped) and on the routed database. The ECO stage also takes a delay cell as an input's buffer.
+     - run t1c (no delay cell outside the hold buffers but 55 port buffers that the hold repair sized), the closing
+       run's hand-off read-back
+   * - R41
+     - Hold at FF on test layout t1 was 8.0 ps in sign-off, below the 10 ps aim, from scan_in[1] to the first flop
+       of its chain, where the routed repair read 12.6 ps. Sign-off refers the port's budget to a register picked
+       at each corner, and the flow's constraints to one register picked before the route.
+     - moderate
+     - The routed repair gives the 17 chains' first flops 5 ps more hold uncertainty, and keeps to the ends that
+       miss its margin (without that option it padded 1,031 ends that met). Run t1c: hold 10.9 ps at FF.
+     - run t1c, the closing run's hold at FF in both modes and grades
+   * - R42
+     - Hold into the SRAM at FF is 13.5 ps on t1 (bank 2, waddr_in[5]), with the SRAM's write clock 2.5 ps ahead of
+       the launching register, and rests on the typical view's 50 ps hold time. Taken 1.5 times, it would miss by
+       11.5 ps.
+     - minor
+     - None in release 1.3. The layout derates the SRAM's setup checks, not its hold checks, and the what-if has
+       no hold column. Listed with R26.
+     - the review's own timing session on t1 (not kept)
+   * - R43
+     - No check holds the release's power targets, and the flow's figures were estimates from a script that was not
+       kept, 0.2 mW inside the logic target.
+     - minor
+     - The targets are the release's, not the specification's limits. The closing run's power table gives the
+       figures of record at both grades, and the README and the run record compare them with the targets.
+     - the closing run's power table
+   * - R44
+     - The integration notes said that the read-back times the port budgets as sign-off does. For outputs it counts
+       from the reference register's early arrival, where sign-off takes the late one and credits the shared clock
+       path, so a return output read 53.5 ps in the read-back and 84.9 ps in sign-off's timing on t1.
+     - minor
+     - The integration notes describe the read-back's rule as the safe side of each.
+     - reading
+   * - R45
+     - The specification's stage budget and R34 still said that only the routed repair takes the SRAM's delays 1.5
+       times late, and no review row covered the change.
+     - minor
+     - The specification, R34 and this table describe the change.
+     - reading
+   * - R46
+     - Spare flops on the tree. Tied off in release 1.2, a spare flop had to be joined to a leaf by the ECO, which
+       sign-off's frozen clock tree refused, and the stage's own proof of such a netlist did not end (R25). On the
+       tree, 21 leaf buffers of t1 clock spare flops alone.
+     - minor
+     - The spare flops are sinks of clk_core before the tree is built, held dont_touch from the tree on, D on their
+       cluster's tie, off the chains, with the design's synchronous reset through their D cone when used. The
+       stage's proof pairs a used spare by its register's name. The 54 spare flops and their leaves are counted in
+       the power table.
+     - the register-adding trial ECO on the closing run's database and its sign-off with the clock tree frozen

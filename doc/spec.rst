@@ -421,6 +421,35 @@ line, for R2 and R3, and for the event counters, whose gate is enabled by COUNT_
 Resets act synchronously, so the reset synchronizers shift like any other flop and no reset control is needed during
 scan.
 
+Clock tree
+----------
+
+clk_core's tree is built after placement with the SRAMs' clock pins set aside. Its leaves are BUFx6f (LVT), each
+clocking up to 32 registers within 30 um, and the levels above them are BUFx12f. Each of the 58 clock gates starts a
+gated tree of its own on a BUFx12f, balanced against the free tree. The 54 spare flops are sinks like any register.
+The SRAMs hang on a trunk of their own from the clk_core pin's net (see Budgets). hclk has a tree of the same cells.
+
+The plan follows the tree's power. In release 1.2 the leaves were BUFx12f with clusters of at most 20 registers
+within 20 um, so 857 leaves clocked 10 or 11 registers each and drew more power inside the buffers (3.7 mW) than in
+switching their nets (2.4 mW), whose load is mostly the registers' clock pins. BUFx6f leaves have about half the
+input load and internal power, and drive 32 clock pins and 30 um of wire with a slew of at most about 50 ps at SS.
+Larger clusters (40 within 35 um) raised the skew to 45 ps and the hold buffers by a third for no saving, and BUFx4f or
+RVT leaves needed more buffers (runs p1 to p16).
+
+=================================== ========================== ==========================
+Figure (run r21)                    SS                         FF
+=================================== ========================== ==========================
+clk_core registers' insertion       211.7 to 242.6 ps          117.1 to 140.4 ps
+mean, skew                          227.0 ps, 30.9 ps          129.1 ps, 23.2 ps
+SRAM clock pins                     142.7 to 157.0 ps          95.8 to 110.2 ps
+worst port register from the mean   +12.6 ps (bar 41.7 ps)     +9.4 ps
+hclk registers' insertion           139.8 to 144.4 ps          79.2 to 86.5 ps
+=================================== ========================== ==========================
+
+The trees of both clocks and the SRAMs' clock have 755 cells (611 BUFx6f, 143 BUFx12f and the SRAM trunk's BUFx16f),
+against 1,025 in release 1.2. The slowest clock edge at a register is 48.6 ps, at SS. The hold repair pads with the kit's RVT delay
+cells (HB1xp67 to HB4xp67), which are barred from every other repair.
+
 Floorplan
 =========
 
@@ -743,6 +772,90 @@ request input                           535 ps    425 ps    period - 380 - 28
 ret_credit, or a core output            445 ps    335 ps    period - 470 - 28
 AHB-Lite input or output                960 ps    960 ps    2,000 - 1,000 - 40
 ======================================= ========= ========= ==========================
+
+Power
+=====
+
+Power is measured by sign-off on the final netlist with its extracted parasitics, at the typical corner, in
+functional mode, with the activity of the testbench's workload (test=workload) simulated on that netlist at the
+grade's period. ``make power-table`` sums every instance of a sign-off run by unit and by cell class, and fails
+unless its sums equal the run's reported totals within 0.5%. Registers, clock gates and SRAMs carry their unit in
+their names. Every other cell takes the unit of the nearest registers that its output reaches through logic, or
+failing that of those that feed it, and a clock buffer takes the unit of its sinks where they all belong to one.
+
+The figures below are from run r21, the closing sign-off of release 1.3. The SRAM's figures rest on its
+typical-only Liberty view and are estimates. Sign-off adds the specification's 2.5 mW per SRAM at 943 ps (2.83 mW
+at 833 ps) to the power that the view gives it.
+
+Workload
+--------
+
+The workload starts with both resets and writes every word of the banks with 256 beats of exchange. It then offers
+1,400 beats at one beat a cycle, with the operation drawn from all eight opcodes. Every lane of every beat is active
+and goes to its own bank, at a random row and word, so each beat updates one row in each of the eight banks, and the
+receiver returns each credit without delay. After these beats 400 more are offered while OPMAP is rewritten over
+AHB-Lite, the unit drains and the event counters are read back. At 943 ps the run lasts 2,392 ns (2,536 clk_core
+cycles) and accepts 2,057 beats, so the figures are averages over start, full rate and drain. The front stages'
+clock gates are enabled in 81% of the cycles and the banks' in 76%.
+
+Budget by unit
+--------------
+
+=================================== ====== ========= ========= ======================
+Unit                                Cells  At 943 ps At 833 ps Release 1.2, 943 ps
+=================================== ====== ========= ========= ======================
+acu_request                         1,685  1.11 mW   1.24 mW   1.56 mW
+acu_sorter                          4,504  3.73      4.16      4.17
+acu_scan                            9,444  5.07      5.64      5.71
+acu_dispatch                        1,185  1.11      1.23      1.29
+acu_bank, logic of one bank         2,614  1.89 to   2.10 to   2.08 to 2.30
+                                    to     2.09      2.32
+                                    2,990
+acu_return                          13,192 8.45      9.40      9.50
+acu_command                         1,533  0.39      0.44      0.45
+acu_ahb                             847    0.15      0.15      0.17
+reset synchronizers                 21     0.01      0.01      0.01
+clock tree shared by units          41     0.46      0.52      0.56
+spare cells and their clock leaves  773    0.20      0.22      0.00
+logic                               55,405 36.51     40.64     41.19
+SRAMs, eight (est.)                 8      67.21     75.94     67.21
+total                                      103.73    116.58    108.40
+=================================== ====== ========= ========= ======================
+
+Budget by cell class
+--------------------
+
+=================================== ====== ========= ========= ======================
+Class                               Cells  At 943 ps At 833 ps Release 1.2, 943 ps
+=================================== ====== ========= ========= ======================
+scan flops (SDFHx1 to SDFHx3)       9,022  15.43 mW  17.18 mW  15.54 mW
+clock gates (ICGx1)                 58     0.12      0.14      0.12
+clock buffers                       755    6.22      6.93      9.79
+hold buffers                        5,066  0.84      0.93      1.54
+repair buffers                      6,712  4.26      4.73      4.22
+logic rebuilt by the repairs        2,845  1.05      1.16      0.64
+port buffers                        757    0.38      0.42      0.36
+slew buffers                        17     0.03      0.03      0.04
+synthesized logic                   29,417 8.13      9.04      8.94
+spare cells                         756    0.07      0.08      0.00
+clock network (buffers and gates)          6.34      7.07      9.90
+=================================== ====== ========= ========= ======================
+
+The flops draw most of their power inside, at each clock edge (12.8 of 15.4 mW at 943 ps), and the workload clocks
+nearly all of them in most cycles. The clock buffers count the 17 leaves that clock spare flops alone. At TT the
+logic leaks 0.108 mW at 943 ps, 0.096 mW of it in 9,125 SLVT cells (0.127 and 0.113 mW in release 1.2). The
+SRAMs leak 1.03 mW (est.). The slow, hot corner, at which leakage is several times larger, is not measured.
+
+What the workload cannot show
+-----------------------------
+
+58 clock gates stand in front of 8,779 of the 9,022 flops: one for each front stage, four in each bank (B0 to B3),
+one for each of the eight R1 positions, four for the delay line, one each for R2 and R3, two in acu_command and two
+in acu_ahb. The workload keeps every lane and every bank busy whenever beats flow, so a gate opens in every cycle that
+carries a beat, and no lane or bank idles while the others work. The figures therefore cannot show what gating saves
+on idle lanes, banks or an idle unit, and no such saving is counted in them. Beats that combine lanes, use fewer
+lanes or banks, or arrive below full rate are not measured, and AHB-Lite traffic is a few register accesses, so
+acu_ahb's figure is close to its idle power.
 
 Protocol models
 ===============
