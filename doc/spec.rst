@@ -743,8 +743,10 @@ The 10% derate on the SRAM's delays is the project's allowance for its typical-o
 what-if, not a sign-off figure), the read path into B2 misses by 16 to 34 ps at 833 ps on s10 (22 to 39 ps in release
 1.1) and passes at 943 ps, while the paths into the SRAM keep 136 ps or more. The lead did not all reach the read
 path: where it no longer bound, the repair left it slower. The layout therefore takes the SRAM's setup checks 1.5
-times late throughout, and the repair on the routed database takes its delays 1.5 times late as well. The 1.2 GHz
-grade rests on the SRAM's SS behaviour more than the 1.06 GHz grade does.
+times late throughout, and from release 1.3 every repair from the clock tree on takes its delays 1.5 times late as
+well (runs p13 to p15), so that the repair keeps the read whole. In run r21 the read into B2 passes the what-if in
+every bank, by 14.0 to 26.2 ps at 833 ps, with the SRAMs clocked at 155 to 172 ps and B2's registers at 252 to 262
+ps at SS (late arrivals). The 1.2 GHz grade rests on the SRAM's SS behaviour more than the 1.06 GHz grade does.
 
 Other budgets
 -------------
