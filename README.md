@@ -13,126 +13,134 @@ initializing words. The specification is in `doc/spec.rst`, the ports and regist
 
 The block comes in two speed grades from one RTL, one netlist and one layout: `acu` with clk_core at
 943 ps (1.06 GHz) and `acu_fast` at 833 ps (1.2 GHz). The layout is closed at 833 ps, and each grade's
-sign-off times it at its own period. Every figure below comes from run r17, the closing `make signoff`
-from a clean checkout of commit 7d00bcf (release 1.2) with build/ empty, unless the row names another
-source; r17 repeated the layout and every figure of run r15, the record run at 801cfad. `runs/` holds the
-table and a record of each run. The picture above is drawn from the final DEF by `make floorplan-image`:
-the SRAM columns at the east edge, the sliced flops coloured by bit band, and the pin edges. Figures
-marked (estimate) rest on the SRAM's typical-only timing view or its Liberty power.
+sign-off times it at its own period. Every figure below comes from run r21, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 8924c43 with build/ empty, the first build of
+release 1.3's layout, unless the row names another source. The power figures come from the power table
+(`make power-table`) of commit 1c11607 on r21's sign-off runs. `runs/` holds the table and a record of each
+run. The picture above is drawn from r21's final DEF by `make floorplan-image`: the SRAM columns at the east
+edge, the sliced flops coloured by bit band, and the pin edges. Figures marked (estimate) rest on the SRAM's
+typical-only timing view or its Liberty power.
 
 | target | specification | acu, 943 ps | acu_fast, 833 ps | source |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps or 833 ps, 28 ps uncertainty | +159.4 ps | +49.4 ps, B3 into B2 in bank 6 | r17 sign-off, worst paths |
-| hold at FF (and SS, TT) | 10 ps uncertainty | +11.7 ps | +11.7 ps | r17 sign-off |
-| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; every crossing with its scheme | same | r17 sign-off |
-| scan shift mode | both clocks 10 ns | +7,303.1 ps setup at SS, +11.7 ps hold at FF; 17 chains shift a pattern in simulation | same | r17 sign-off, scan shift |
-| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | margins at SS from the Liberty view: request inputs 166.3 ps, ret_credit 191.1 ps, req_ready 130.1 ps, return outputs 128.1 ps | 56.3, 81.1, 20.1 and 18.1 ps | r17 hand-off read-back |
-| request to return latency, no bank contention | at most 18 cycles | 14 cycles | 14 cycles | r17 bench, every run |
-| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | same | r17 bench test=workload |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps or 833 ps, 28 ps uncertainty | +142.1 ps | +32.1 ps, inclusive scan c2 into c3 | r21 sign-off, worst paths |
+| hold at FF (and SS, TT) | 10 ps uncertainty | +10.9 ps | +10.9 ps | r21 sign-off |
+| fabric clock | 2 ns, 40 ps uncertainty, asynchronous | met; every crossing with its scheme | same | r21 sign-off |
+| scan shift mode | both clocks 10 ns | +7,294.1 ps setup at SS, +10.9 ps hold at FF; 17 chains shift a pattern in simulation | same | r21 sign-off, scan shift |
+| port budgets | req 380 ps in, ret 470 ps out, AHB 1.0 ns | margins at SS from the Liberty view: request inputs 165.4 ps, ret_credit 238.6 ps, req_ready 193.6 ps, return outputs 170.1 ps, AHB 294.3 and 477.7 ps | 55.4, 128.6, 83.6 and 60.1 ps; AHB the same | r21 hand-off read-back |
+| request to return latency, no bank contention | at most 18 cycles | 14 cycles | 14 cycles | r21 bench, every run |
+| sustained rate | one beat a cycle | 1,000 beats and 8,000 row updates per 1,000 cycles | same | r21 bench test=workload |
 | outline | 1.5 times as tall as wide, 56% start | core 98.658 x 147.960 um (14,597 um2), aspect 1.4997, 56.0%; die 100.818 x 150.120 um (15,135 um2) | same layout | floorplan check, frozen since r02 |
-| placed cells | about 52,000 (estimate) | 55,899 placed, 756 of them spare cells (40,354 at synthesis); 70.6% of the core | same layout | r17 sign-off, floorplan check |
-| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check and hand-off read-back pass | same layout | r17 floorplan check and read-back |
-| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | same layout | r17 floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps and an M8 strap over every rail | same layout | r17 sign-off |
-| static IR drop | 3% per rail; 2.5 mW per SRAM at 943 ps, 2.83 mW at 833 ps | 1.19% VDD, 1.37% VSS | 1.34% VDD, 1.55% VSS | r17 sign-off (estimate), worst at bank 5's SRAM |
-| SLVT share | at most 28% of cells | 18.3% (10,237 of 55,899) | same layout | r17 floorplan check |
-| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains | same layout | r17 floorplan check |
-| clock tree | built, within sign-off's bars | clk_core insertion 226.2 to 254.7 ps at SS, skew 28.4 ps; SRAM clock pins 149.1 to 161.7 ps; port skew 13.1 ps (bar 47.2 ps); slew 24.0 ps | port skew bar 41.7 ps | r17 clock report, sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules on the windows drawn, LVS and routing pass | same | r17 sign-off |
-| function | bench, coverage, mutants, gate simulation | 12 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 mutants; 24 of 24 gate-level items | the same at 833 ps | r17 sign-off |
-| power | | 108.4 mW on test=workload at TT (estimate) | 121.8 mW (estimate) | r17 sign-off |
+| placed cells | about 52,000 (estimate) | 55,405 placed, 756 of them spare cells (40,354 at synthesis); 68.6% of the core | same layout | r21 sign-off, floorplan check |
+| pins | request and return west by operand bit, lanes interleaved; AHB, hclk, scan north; SRAMs east, R0 | floorplan check and hand-off read-back pass | same layout | r21 floorplan check and read-back |
+| slice script | every sliced flop in its bit band | 6,272 flops, none outside its band | same layout | r21 floorplan check |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M9 straps and an M8 strap over every rail | same layout | r21 sign-off |
+| static IR drop | 3% per rail; 2.5 mW per SRAM at 943 ps, 2.83 mW at 833 ps | 1.19% VDD, 1.37% VSS | 1.34% VDD, 1.55% VSS | r21 sign-off (estimate), worst at bank 5's SRAM |
+| SLVT share | at most 28% of cells | 16.6% (9,223 of 55,405) | same layout | r21 floorplan check |
+| scan and clock gating | full scan, clock gating | 9,022 scan flops in 17 chains, 58 clock gates | same layout | r21 floorplan check |
+| clock tree | built, within sign-off's bars | clk_core insertion 211.7 to 242.6 ps at SS, skew 30.9 ps; SRAM clock pins 142.7 to 157.0 ps; port skew 12.5 ps (bar 47.2 ps); slew 34.3 ps at TT (bar 60 ps) | port skew bar 41.7 ps | r21 clock report, sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC markers beyond stock rules on the windows drawn, LVS and routing pass | same | r21 sign-off |
+| function | bench, coverage, mutants, gate simulation | 12 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 mutants; 24 of 24 gate-level items | the same at 833 ps | r21 sign-off |
+| power | | 103.7 mW on test=workload at TT (estimate), 36.51 mW of it the logic's, 6.34 mW the clock network's | 116.6 mW (estimate), 40.64 and 7.07 mW | r21 sign-off, power table |
 
 ## Status
 
-**Release 1.0 is commit 73460fe**, signed off at 943 ps by runs r08 and r09 (`runs/`). Its layout was
-closed at 943 ps alone.
+**Release 1.0 is commit 73460fe** (runs r08 and r09), closed at 943 ps alone. **Release 1.1 is commit
+746a7ea** (runs r12, r13 and r14), both grades from one layout closed at 833 ps. **Release 1.2 is commit
+7d00bcf** (runs r17, r18 and r19), with spare cells, a metal-only ECO stage, the SRAM clock trunk and a
+larger hold margin.
 
-**Release 1.1 is commit 746a7ea**, both speed grades from one layout closed at 833 ps, signed off by
-the closing run r12 and the release runs r13 and r14.
+**Release 1.3** takes the logic's power down, with the function, RTL, outline, pins and limits of release
+1.2: a clock tree of BUFx6f leaves, the kit's delay cells for hold, the SRAM's delays taken 1.5 times late
+by the repairs from the tree on, and the spare flops on the tree so that an ECO can add a register. Run
+r21, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 8924c43, printed **SIGNOFF PASS** for
+acu and acu_fast (28 checks each, renewing the record), and every project check passed but the power
+table, which failed its own cross-check against the reports: it left the 17 clock leaves that drive spare
+flops alone out of the clock network. Commit 1c11607 mends the script, and 4b4331c holds the renewed record.
+Run r24, `make signoff` from a clean checkout of 4b4331c comparing that record, is the closing run of the
+release commit; see the closing note below for its outcome. `signoff run --release` ran on r21's build for
+acu (r22) and acu_fast (r23). Release 1.3's figures beside release 1.2's:
 
-**Release 1.2 is commit 7d00bcf**. It adds spare cells and a metal-only ECO stage, clocks the SRAMs
-earlier and aims the hold repair at a larger margin, with the function, RTL, outline, pins and limits of
-release 1.1. Run r17, `make signoff RUN=r17` from a clean checkout of 7d00bcf with build/ empty, printed
-**SIGNOFF PASS** for acu and for acu_fast (29 checks each, the record of r15 compared item by item), and
-every project check passed; it repeated r15's layout (DEF, netlist and views byte-identical, GDS of the
-same geometry). Then `signoff run --release` passed on that build for acu (run r18) and for acu_fast (run
-r19), release true and nothing unrun. The trial ECO's
-own run on r17's final database (e2) printed SIGNOFF PARTIAL with nothing failed, leaving out only the
-function group and the goals that it measures. Commits after 7d00bcf change records and documents only,
-except 4125330, which 6564088 takes back, so the tree's flow is 7d00bcf's. Its figures beside release 1.1's:
-
-| figure | release 1.1 (r12) | release 1.2 (r17) |
+| figure | release 1.2 (r17) | release 1.3 (r21) |
 |---|---|---|
-| setup at SS, acu at 943 ps | +142.6 ps | +159.4 ps |
-| setup at SS, acu_fast at 833 ps | +32.6 ps, B2 loop | +49.4 ps, B3 into B2 |
-| hold at FF, both grades and modes | +5.6 ps | +11.7 ps |
-| static drop, acu (VDD / VSS, estimate) | 1.49% / 1.76% | 1.19% / 1.37% |
-| static drop, acu_fast (estimate) | 1.66% / 1.97% | 1.34% / 1.55% |
-| power at TT, acu / acu_fast (estimate) | 107.9 / 121.2 mW | 108.4 / 121.8 mW |
-| placed cells (synthesis) | 54,553 (40,354) | 55,899 with 756 spares (40,354) |
-| hold buffers | 4,988 | 5,785 |
-| SLVT share | 17.7% | 18.3% |
-| placed utilization of the core | 69.6% | 70.6% |
-| cell area, wire length | 7,858.9 um2, 489,855 um | 8,001.3 um2, 499,346 um |
-| port margins at 833 ps (request, ret_credit, req_ready, return) | 32.3, 117.3, 62.1, 60.8 ps | 56.3, 81.1, 20.1, 18.1 ps |
-| clk_core insertion at SS, skew | 199.5 to 247.1 ps, 47.6 ps | 226.2 to 254.7 ps, 28.4 ps |
-| SRAM clock pins at SS | 180.7 to 202.2 ps | 149.1 to 161.7 ps |
-| global-route overflow | 129 gcell edges | 254 gcell edges |
-| read into B2 with the SRAM 1.5x late, 833 ps (what-if) | -39 to -22 ps | -34 to -16 ps |
-| bench, coverage, mutants, gate level, DRC, LVS | pass | pass, the same figures |
+| logic power, acu at 943 ps (power less the SRAMs') | 41.19 mW | 36.51 mW (-11.4%; target at most 37.08) |
+| clock network, acu | 9.90 mW | 6.34 mW (-36.0%; target at most 7.43) |
+| logic power, acu_fast at 833 ps | 45.85 mW | 40.64 mW (-11.4%; target at most 41.27) |
+| clock network, acu_fast | 11.03 mW | 7.07 mW (-35.9%; target at most 8.27) |
+| power in all, acu / acu_fast (estimate) | 108.4 / 121.8 mW | 103.7 / 116.6 mW |
+| setup at SS, acu / acu_fast | +159.4 / +49.4 ps | +142.1 / +32.1 ps |
+| hold at FF, both grades and modes | +11.7 ps | +10.9 ps |
+| read into B2 with the SRAM 1.5x late, 833 ps (what-if) | -34.0 to -16.2 ps | +14.0 to +26.2 ps |
+| static drop, acu / acu_fast (VSS, estimate) | 1.37% / 1.55% | 1.37% / 1.55% |
+| placed cells, SLVT share | 55,899, 18.3% | 55,405, 16.6% |
+| logic leakage at TT (SLVT cells') | 0.127 (0.113) mW | 0.108 (0.096) mW |
+| clock cells, hold buffers, repair buffers | 1,025, 5,785, 6,694 | 755, 5,066, 6,712 |
+| clk_core insertion at SS, skew | 226.2 to 254.7 ps, 28.4 ps | 211.7 to 242.6 ps, 30.9 ps |
+| port margins at 833 ps (request, ret_credit, req_ready, return) | 56.3, 81.1, 20.1, 18.1 ps (old read-back) | 55.4, 128.6, 83.6, 60.1 ps |
+| cell area, wire length | 8,001.3 um2, 499,346 um | 7,713.8 um2, 491,774 um |
+| global-route overflow | 254 gcell edges | 486 gcell edges |
 
-`runs/r17-closing.rst` and `runs/r18-r19-release.rst` have the report lines.
+Power by cell class, mW, acu at 943 ps and acu_fast at 833 ps (r21, power table; release 1.2's at 943 ps
+from r17):
 
-Closed in release 1.2:
+| class | release 1.2, acu | acu | acu_fast |
+|---|---|---|---|
+| scan flops (9,022) | 15.54 | 15.43 | 17.18 |
+| clock buffers | 9.79 (1,025) | 6.22 (755) | 6.93 |
+| clock gates (58) | 0.12 | 0.12 | 0.14 |
+| hold buffers | 1.54 (5,785) | 0.84 (5,066) | 0.93 |
+| repair buffers | 4.22 (6,694) | 4.26 (6,712) | 4.73 |
+| logic rebuilt by the repairs | 0.64 | 1.05 | 1.16 |
+| port and slew buffers | 0.40 | 0.41 | 0.45 |
+| synthesized logic | 8.94 | 8.13 | 9.04 |
+| spare cells | 0.00 | 0.07 | 0.08 |
+| logic in all | 41.19 | 36.51 | 40.64 |
 
-- Spare cells: 54 clusters of 14 RVT cells (756 cells, 1.4% of the placed cells, 74 um2), fixed between
-  global and detailed placement on a grid west of the bank stages (`flow/spares.tcl`; *ACU
-  Specification*, section Spare cells; `doc/spares.png`). The spare flop's clock and D are tied low, so
-  it is off the tree and the chains until an ECO uses it.
-- Metal-only ECO stage: `make eco-metal ECO_PATCH=...` synthesizes a patched RTL, names the registers
-  whose next state changed, maps their cones onto the nearest spares without adding, moving or resizing a
-  cell, routes only the touched nets, writes the variant's GDS and views and lists the changed layers
-  (`doc/integration.rst`, section Metal-only ECO). The trial (`tests/cases/eco_trial.patch`, one register,
-  17 gates) on r17's final database, run e2: `signoff run signoff/acu_eco.toml` printed SIGNOFF PARTIAL
-  with every check that it ran passing and none failed (base layers, placement, clock tree, ports, pins,
-  pin order and outline frozen; the netlist proved against the patched RTL; every timing, electrical,
-  routing, DRC, LVS and grid check at 833 ps; the record compared), leaving out the function group and the
-  goals that it measures, which judge the released function; its timing at 943 ps
-  (`signoff/acu_eco_943.toml`) passed all eight timing checks (`runs/e2-trial-eco-release.rst`). Layers
-  M1 to M7 and V1 to V6 changed. `make eco-metal-cases` shows the stage stop on a patch that needs more
-  spares than stand within reach.
-- SRAM clock: the eight SRAMs hang on a trunk of their own from the clock port's net, about 100 ps ahead
-  of B2's registers (with them in release 1.1). `make signoff` repeats the SRAM what-if and prints its
-  table.
-- Hold margin: the flow aims at 15 ps and the routed repair at 12 ps; hold at FF is +11.7 ps in both modes
-  and grades (+5.6 ps in release 1.1), for about 800 more hold buffers (runs s4 and s10).
-- Runs s1 to s15 and h1 (`runs/s1-s10-spares-sram-clock-hold.rst`, `runs/s12-s15-b2-clock-delay.rst`)
-  record every attempt. Review rows R25 to R38 (`doc/design_review.rst`) come from two reviews of these
-  changes.
+`runs/p1-p16-power.rst`, `runs/r21-record.rst` and `runs/e4-e5-trial-ecos.rst` have the runs and report
+lines; *ACU Specification*, sections Clocks, scan and clock gating and Power, gives the plan and the budget by
+unit.
+
+Closed in release 1.3:
+
+- Power: the logic's power at least 10% and the clock network's at least 25% below release 1.2's at both
+  grades (table above). The leaves of the clock tree are BUFx6f, each clocking up to 32 registers within
+  30 um; the hold repair pads with the kit's RVT delay cells and uses them for nothing else. The repair
+  buffers were traced to the timing-driven placement (5,693 of 6,694) and the scan_en tree (811, idle in
+  functional mode), spread over 3,075 drivers with no single cause, and were left.
+- The SRAM what-if (review row R26) passes in every bank: every repair from the clock tree on takes the
+  SRAM's delays 1.5 times late.
+- Spare flops on the tree (R25, R46): clocked from a leaf before the tree is built, D tied, output open, off
+  the scan chains, with the design's synchronous reset through their D cone when used. The register-adding
+  trial (`tests/cases/eco_register_trial.patch`, `make eco-register`) mapped its register onto a spare flop;
+  its own sign-off (`signoff/acu_eco_register.toml`, run e5) passed 23 checks with nothing failed, the
+  clock tree kept in [frozen] with 0 changes, and the stage's proof was EQUIVALENT. The gates-only trial
+  passed again (e4: acu_eco 23 checks, acu_eco_943 8 checks).
+- The hand-off read-back counts the port margins from the registers' mean clock arrival, through a clock
+  table that the views script writes beside each Liberty view; *ACU Integration Notes* say which figure the
+  chip's team should read.
+- The power table (`make power-table`), run by `make signoff` for both grades, with its bad inputs in CI.
+- Review rows R39 to R46 come from a fresh review of these changes.
 
 Open, each written down with its reason:
 
-- The read from the SRAM into B2 with the SRAM's delays and checks 1.5 times late (a what-if, `make
-  sram-whatif`, not a sign-off figure) still misses at 833 ps in every bank, by 16 to 34 ps in r17 (22 to
-  39 ps in release 1.1), review row R26. Four attempts moved the SRAM's clock or took the SRAM late in the
-  repair; the repair spent the earlier clock. A fifth (run s15, commit 4125330) clocked B2's registers
-  about 27 ps later and took the SRAM's delays late from the clock tree on: the what-if passed in every
-  bank by 27.5 to 44.7 ps and sign-off's timing passed, but the hand-off read-back, which counts the port
-  budgets from the late end of the view's insertion range, read the request inputs' margin at 833 ps as
-  -8.5 ps, so the change was taken back (R38, run r20 stopped). It passes at 943 ps, and the paths into
-  the SRAM keep 136 ps or more. The SRAM has only a typical timing view, taken 10% late at SS; power and
-  the drop rest on its Liberty power; it has no layout, so DRC and LVS see it as its LEF.
-- An ECO that uses a spare flop puts its clock on a leaf of the tree (sign-off's frozen check must then
-  leave the clock tree out, with a reason), leaves it unscanned and without reset, and the stage's own
-  proof of such a netlist did not end in 34 minutes (review row R25). The trial uses gates only. A patch
-  that changes a clock gate's enable or a register's form fails only at the stage's last proof (R28).
-- Global routing ends with 254 gcell edges over the adjusted capacity by one track, all with free
-  tracks (129 in release 1.1); detailed routing is clean. A run without spares (s3) and a run with
-  release 1.1's hold margin (h1, 327 edges) overflowed no less, so neither is shown to be the cause; the
-  figure moved between 254 and 422 with small changes in runs s12 to s15.
-- The flow's own constraints carry the SRAM's late derates from the clock tree on, so the flow's final
-  timing report and the constraints that the metal-only ECO copies are in the what-if's terms (R34).
-  Sign-off and the hand-off views read the project's constraints.
+- Threshold voltages were not traded for power: the flow's own power recovery stopped with STA-0103 and a
+  recovery step in a hook changed no cell (runs p10 and p11). The SLVT share fell to 16.6% through the
+  repairs alone, and leakage at the slow, hot corner was not measured.
+- The hold buffers were moved to delay cells, but the scan chains' order was not changed to meet shift hold
+  by itself. 2,697 of release 1.2's hold buffers ended at a scan input.
+- Global routing ends with 486 gcell edges over the adjusted capacity by one track (254 in release 1.2), all
+  with free tracks; detailed routing is clean. The cause was not studied.
+- Hold into the SRAM at FF is 13.5 ps on the test layout and rests on the typical view's 50 ps hold time;
+  the what-if has no hold column (R42).
+- The power figures are averages over the whole workload run, start and drain included. The workload keeps
+  every lane and bank busy, so what clock gating saves on idle lanes and banks is not measured (*ACU
+  Specification*, section Power).
+- A register that an ECO adds is on no scan chain. A patch that changes a clock gate's enable or a
+  register's form fails only at the stage's last proof (R28).
+- The flow's own constraints carry the SRAM's derates from the clock tree on (R34). Sign-off and the hand-off
+  views read the project's constraints.
+- The views' late arcs read about 5% shorter than the database's own timing at SS, so the read-back's input
+  margins read high (*ACU Integration Notes*, Known limits).
 - The hold aim of 10 ps leaves room for the 4 to 6 ps by which flat timing at a chip's top can read hold
   inside a block worse; no flat run of this block was made.
 - Three mutants survive the draw, as in release 1.0: B3 left out of a bank's busy (16) and a window read
@@ -143,16 +151,15 @@ Open, each written down with its reason:
 - At 833 ps the locked testbench does not check the lengths of AHB-Lite command transfers in hclk
   cycles, which it checks only near 943 ps. *ACU Interface* says so.
 - The sign-off DRC deck runs on 36 of the die's 176 windows, as the command draws them. Run w1 drew 17
-  more sets on release 1.1's geometry (seeds 2 to 18): every draw passed, and 147 distinct windows were
-  checked over the 18 draws. The draw almost never takes the windows over the SRAM columns, so the
-  routing and straps that cross the SRAMs there have not been through the deck (`make drc-windows`
-  counts them).
+  more sets on release 1.1's geometry: every draw passed, and 147 distinct windows were checked. The draw
+  almost never takes the windows over the SRAM columns (`make drc-windows` counts them).
 - The routed repair repairs setup and hold, not slew.
-- The kit has no LVS deck, so the LVS check traces the GDS's metal and vias to the cells' pins and
-  extracts no device.
+- The SRAM has only a typical timing view, taken 10% late at SS; power and the drop rest on its Liberty
+  power; it has no layout, so DRC and LVS see it as its LEF. The kit has no LVS deck, so the LVS check
+  traces the GDS's metal and vias to the cells' pins and extracts no device.
 - In the bench's own builds the synchronizer wrappers' flops are replaced by the late-resolving model,
   so only the netlist runs exercise those flops.
-- scan_en's own switching is timed only in the shift views, since sign-off holds it in both modes.
+- scan_en's own switching is timed only in the views, since sign-off holds it in both modes.
 
 The RTL is frozen at commit 75a46e6. Since then an RTL change needs a reason from a report, a review
 or a failing test; the only one since is the simulation hook for the synchronizer model, which synthesis
@@ -170,8 +177,8 @@ runs, line and branch coverage, and the mutants) and beside it the testbench at 
 check and its bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs, and the placed
-check's own bad input. A clean clone of 9d7cf78 ran it in 27.4 minutes with an empty HOME, all 13 steps
-passing, beside a sign-off run. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+check's own bad input, and the power table's bad inputs. A clean clone of 8924c43 ran it in 22.7 minutes with an
+empty HOME, all 14 steps passing, beside a sign-off run. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
@@ -179,7 +186,8 @@ project's own checks), `make worst-paths GRADE=acu_fast` and `make timing-classe
 (a grade's worst paths and its setup endpoints by pipeline stage), `make drc-windows DRC_DIRS=...`
 (the distinct die windows that sign-off DRC draws of one GDS checked), `make sram-whatif GRADE=acu_fast`
 (each bank's SRAM paths of a sign-off run with the SRAM 1.5 times late), `make eco-metal ECO_PATCH=...`
-and `make eco-metal-views` (the metal-only ECO stage and its views), `make spares-image`. `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
+and `make eco-metal-views` (the metal-only ECO stage and its views), `make eco-register` (the register-adding
+trial), `make power-table GRADE=acu_fast` (a grade's power by unit and cell class), `make spares-image`. `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
 It also needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and
