@@ -49,3 +49,7 @@ t1c-test-layout,8924c43,sign-off timing acu_fast,32.1,0,10.9,,0,7714,delay cells
 r21-record,8924c43,sign-off,142.1 (acu) 32.1 (acu_fast),0,10.9,486,0,7714,make signoff --record from a clean checkout: SIGNOFF PASS acu and acu_fast (28 checks each); logic 36.51/40.64 mW and clock network 6.34/7.07 mW; SRAM what-if +14.0 to +26.2 ps; power table failed its cross-check (spare-flop leaves unattributed; fixed in 1c11607); 55405 placed cells
 e4-trial-eco,8924c43 on r21's layout,ECO sign-off,32.1 (833) 142.1 (943),0,10.9,,0,7714,gates-only trial: 17 spares 41 nets; acu_eco SIGNOFF PARTIAL 23 passed none failed (record written); acu_eco_943 8 passed; handoff-check passed
 e5-trial-eco-register,8924c43 on r21's layout,ECO sign-off,31.1 (833),0,10.9,,0,7714,register-adding trial on spare_26_flop: 32 spares 63 nets; stage proof EQUIVALENT; acu_eco_register SIGNOFF PARTIAL 23 passed none failed with clock_tree frozen (0 changes); handoff-check passed
+r22-release-acu,8924c43 (r21 build),release sign-off,142.1,0,10.9,486,0,7714,signoff run --release for acu: SIGNOFF PASS with release true and no check unrun; record compared 18 of 18
+r23-release-acu-fast,8924c43 (r21 build),release sign-off,32.1,0,10.9,486,0,7714,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record compared 18 of 18
+r24-closing,4b4331c,sign-off,142.1 (acu),0,10.9,486,0,7714,make signoff from a clean checkout: layout byte-identical to r21; acu SIGNOFF PASS record 18 of 18; acu_fast stopped by a full disk (OSError 28) and the later project checks could not write
+r24b-closing-rerun,4b4331c (r24 build),sign-off,32.1 (acu_fast),0,10.9,486,0,7714,acu_fast sign-off and every project check run again on r24's build after the disk was cleared: SIGNOFF PASS record 18 of 18; all checks pass; power table logic 36.51/40.64 mW clock 6.34/7.07 mW

@@ -15,7 +15,8 @@ The block comes in two speed grades from one RTL, one netlist and one layout: `a
 943 ps (1.06 GHz) and `acu_fast` at 833 ps (1.2 GHz). The layout is closed at 833 ps, and each grade's
 sign-off times it at its own period. Every figure below comes from run r21, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 8924c43 with build/ empty, the first build of
-release 1.3's layout, unless the row names another source. The power figures come from the power table
+release 1.3's layout, unless the row names another source. Run r24 from a clean checkout of 4b4331c rebuilt
+the same layout byte for byte and repeated these figures. The power figures come from the power table
 (`make power-table`) of commit 1c11607 on r21's sign-off runs. `runs/` holds the table and a record of each
 run. The picture above is drawn from r21's final DEF by `make floorplan-image`: the SRAM columns at the east
 edge, the sliced flops coloured by bit band, and the pin edges. Figures marked (estimate) rest on the SRAM's
@@ -52,14 +53,22 @@ larger hold margin.
 
 **Release 1.3** takes the logic's power down, with the function, RTL, outline, pins and limits of release
 1.2: a clock tree of BUFx6f leaves, the kit's delay cells for hold, the SRAM's delays taken 1.5 times late
-by the repairs from the tree on, and the spare flops on the tree so that an ECO can add a register. Run
-r21, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 8924c43, printed **SIGNOFF PASS** for
-acu and acu_fast (28 checks each, renewing the record), and every project check passed but the power
-table, which failed its own cross-check against the reports: it left the 17 clock leaves that drive spare
-flops alone out of the clock network. Commit 1c11607 mends the script, and 4b4331c holds the renewed record.
-Run r24, `make signoff` from a clean checkout of 4b4331c comparing that record, is the closing run of the
-release commit; see the closing note below for its outcome. `signoff run --release` ran on r21's build for
-acu (r22) and acu_fast (r23). Release 1.3's figures beside release 1.2's:
+by the repairs from the tree on, and the spare flops on the tree so that an ECO can add a register. Its
+commit is 4b4331c. It is signed off on one layout in two pieces, not yet by one uninterrupted `make
+signoff`:
+
+- Run r21, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 8924c43, printed **SIGNOFF PASS**
+  for acu and acu_fast (28 checks each, renewing the record), and every project check passed but the power
+  table, which failed its own cross-check against the reports: it left the 17 clock leaves that drive spare
+  flops alone out of the clock network. Commit 1c11607 mends the script.
+- Run r24, `make signoff` from a clean checkout of 4b4331c, rebuilt r21's layout byte for byte and printed
+  **SIGNOFF PASS** for acu with the record compared 18 of 18. During acu_fast's sign-off the machine's disk
+  filled and the run failed. acu_fast's sign-off and every project check were then run again on r24's build
+  (r24b): **SIGNOFF PASS** with the record compared, and every check passed, the power table included.
+- `signoff run --release` passed on r21's build for acu (r22) and acu_fast (r23), release true and nothing
+  unrun, on a layout byte-identical to r24's.
+
+Commits after 4b4331c change records and documents only. Release 1.3's figures beside release 1.2's:
 
 | figure | release 1.2 (r17) | release 1.3 (r21) |
 |---|---|---|
@@ -96,8 +105,8 @@ from r17):
 | spare cells | 0.00 | 0.07 | 0.08 |
 | logic in all | 41.19 | 36.51 | 40.64 |
 
-`runs/p1-p16-power.rst`, `runs/r21-record.rst` and `runs/e4-e5-trial-ecos.rst` have the runs and report
-lines; *ACU Specification*, sections Clocks, scan and clock gating and Power, gives the plan and the budget by
+`runs/p1-p16-power.rst`, `runs/r21-record.rst`, `runs/r22-r24-release.rst` and `runs/e4-e5-trial-ecos.rst`
+have the runs and report lines; *ACU Specification*, sections Clocks, scan and clock gating and Power, gives the plan and the budget by
 unit.
 
 Closed in release 1.3:
@@ -123,6 +132,9 @@ Closed in release 1.3:
 
 Open, each written down with its reason:
 
+- No single uninterrupted `make signoff` of the release commit has passed every check: r21's power table
+  failed its own cross-check, and r24 was cut by a full disk and finished in a second piece (r24b). The
+  release runs judged r21's build. A closing run of one commit and release runs on its build remain to do.
 - Threshold voltages were not traded for power: the flow's own power recovery stopped with STA-0103 and a
   recovery step in a hook changed no cell (runs p10 and p11). The SLVT share fell to 16.6% through the
   repairs alone, and leakage at the slow, hot corner was not measured.
