@@ -189,7 +189,7 @@ runs, line and branch coverage, and the mutants) and beside it the testbench at 
 check and its bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs, and the placed
-check's own bad input, and the power table's bad inputs. A clean clone of 2ef56c6 ran it in 20.4 minutes with an
+check's own bad input, and the power table's bad inputs. A clean clone of 2ef56c6 ran it in 19.5 minutes with an
 empty HOME, all 14 steps passing, beside a sign-off run. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
