@@ -87,6 +87,10 @@ export ECO_HOLD_UNCERTAINTY = 10
 export ECO_SCAN_IN_HOLD_ALLOWANCE = 5
 export ECO_SRAM_LATE_DERATE = 1.5
 
+# After the routed repair an SLVT cell goes to its LVT twin where every path through it keeps this much setup
+# slack in the repair's own timing (flow/vt_recover.tcl): SLVT cells leak most at the slow, hot corner.
+export VT_RECOVER_SLACK = 30
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
 export POST_FINAL_REPORT_TCL = flow/final_timing.tcl
