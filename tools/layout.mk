@@ -63,7 +63,7 @@ place-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_RESULTS)/3_place.odb.def IMAGE=$(LAYOUT_RESULTS)/3_place.png \
 	  openroad -exit flow/image.tcl
 
-.PHONY: cts grt route eco finish handoff-views handoff clock-report clock-report-cts clock-report-cases route-image \
+.PHONY: cts grt route eco vt-recover vt-recover-cases finish handoff-views handoff clock-report clock-report-cts clock-report-cases route-image \
   timing-classes
 cts:
 	$(LAYOUT_STAGE) cts
@@ -87,6 +87,27 @@ eco: route
 	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(LAYOUT_ECO)/5_route.odb
 	grep -q '^eco: 0 violations after the repair' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco/5_4_eco.log
+	mv $(LAYOUT_ECO)/5_route.odb $(LAYOUT_ECO)/5_4_eco.odb
+	$(MAKE) vt-recover
+
+# leakage recovery on the repaired database (flow/vt_recover.tcl), from 5_4_eco.odb to 5_route.odb
+vt-recover:
+	rm -f $(LAYOUT_ECO)/5_route.odb
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_vt
+	test -s $(LAYOUT_ECO)/5_route.odb
+	grep -q '^vt: [0-9]* cells to LVT' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco/5_5_vt.log
+
+# the recovery's bad input, in a variant of its own so that the release's database is never written: swaps that
+# cost a path its margin are kept, and the stage must stop on the cells that lost it
+LAYOUT_VT_CASE = $(abspath $(LAYOUT_WORK))/results/asap7/acu/eco_vt_case
+vt-recover-cases:
+	rm -rf $(LAYOUT_VT_CASE) && mkdir -p $(LAYOUT_VT_CASE) build/cases
+	cp $(LAYOUT_ECO)/5_4_eco.odb $(LAYOUT_ECO)/5_route.sdc $(LAYOUT_ECO)/5_4_eco.spef $(LAYOUT_VT_CASE)/
+	sed -f tests/cases/vt_recover_no_take_back.sed flow/vt_recover.tcl > build/cases/vt_recover_no_take_back.tcl
+	! $(LAYOUT_FLOW) FLOW_VARIANT=eco_vt_case run RUN_SCRIPT=$(abspath build/cases/vt_recover_no_take_back.tcl) \
+	  RUN_LOG_NAME_STEM=5_5_vt > build/cases/vt_recover_no_take_back.log 2>&1
+	grep '^vt: FAIL' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco_vt_case/5_5_vt.log
+	test ! -e $(LAYOUT_VT_CASE)/5_route.odb
 
 finish: eco
 	rm -f $(LAYOUT_ECO)/6_final.def $(LAYOUT_ECO)/6_final.gds
