@@ -69,7 +69,7 @@ layout: handoff clock-report route-image
 
 # Sign-off rebuilds the layout from synthesis to GDS, ECO included, and its hand-off views, then runs the
 # sign-off command for each speed grade, the floorplan check on the final DEF, the read-back of the views, the
-# clock report at each corner, each grade's worst paths, the four-state reset check and the scan shift through
+# leakage recovery's bad input, the clock report at each corner, each grade's worst paths, the four-state reset check and the scan shift through
 # the final netlist. The checks all run, and the target fails if any of them failed. It then repeats the SRAM
 # what-if at 833 ps and prints its table: a what-if, not a sign-off check, so a table whose read misses is
 # printed and recorded as a miss, while a what-if that cannot make its table fails the target.
@@ -92,6 +92,7 @@ signoff:
 	  > $(LAYOUT_WORK)/final_floorplan_check.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|floorplan)' $(LAYOUT_WORK)/final_floorplan_check.log; \
 	$(MAKE) handoff-check || status=1; \
+	$(MAKE) vt-recover-cases || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) worst-paths GRADE=acu_fast || status=1; \
