@@ -13,7 +13,7 @@ export CORE_PERIOD ?= 833
 # The layout alone takes the SRAM's timing late (flow/config.mk); every other timing here is sign-off's own.
 unexport SRAM_CHECK_DERATE
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff power-table power-table-cases worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
+.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff power-table power-table-cases leakage leakage-cases worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
   floorplan-image bands-image spares-image drc-windows drc-windows-cases
 
 # the test command of the README
@@ -69,7 +69,8 @@ layout: handoff clock-report route-image
 
 # Sign-off rebuilds the layout from synthesis to GDS, ECO included, and its hand-off views, then runs the
 # sign-off command for each speed grade, the floorplan check on the final DEF, the read-back of the views, the
-# leakage recovery's bad input, the clock report at each corner, each grade's worst paths, the four-state reset check and the scan shift through
+# leakage recovery's bad input, the clock report at each corner, each grade's worst paths, the power table and
+# the leakage at SS and TT with its bad input, the four-state reset check and the scan shift through
 # the final netlist. The checks all run, and the target fails if any of them failed. It then repeats the SRAM
 # what-if at 833 ps and prints its table: a what-if, not a sign-off check, so a table whose read misses is
 # printed and recorded as a miss, while a what-if that cannot make its table fails the target.
@@ -99,10 +100,33 @@ signoff:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power-table || status=1; \
 	$(MAKE) power-table GRADE=acu_fast || status=1; \
+	$(MAKE) leakage || status=1; \
+	$(MAKE) leakage-cases || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_HANDOFF)/acu.v || status=1; \
 	$(MAKE) sram-whatif || grep -q '^sram what-if: FAIL [0-9]* figures below 0' build/signoff/sram_whatif_acu_fast.txt \
 	  || { echo "sram what-if: FAIL, no complete table"; status=1; }; \
 	exit $$status
+
+# the logic's leakage by threshold voltage at the slow, hot corner and at the typical one, from the final
+# netlist and the kit's Liberty (OpenSTA's sta); the SRAMs, typical only, are left out
+LEAKAGE_NETLIST ?= $(FINAL_NETLIST)
+FINAL_NETLIST = $(LAYOUT_HANDOFF)/acu.v
+leakage:
+	mkdir -p build/signoff
+	for corner in SS TT; do \
+	  NETLIST=$(LEAKAGE_NETLIST) CORNER=$$corner sta -no_splash -exit scripts/leakage.tcl \
+	    > build/signoff/leakage_$$corner.log 2>&1 || { tail -3 build/signoff/leakage_$$corner.log; exit 1; }; \
+	  grep '^leakage' build/signoff/leakage_$$corner.log; \
+	done
+
+# its bad input: a cell that no library gives must stop it
+leakage-cases:
+	mkdir -p build/cases
+	sed -f tests/cases/leakage_unknown_cell.sed $(LEAKAGE_NETLIST) > build/cases/leakage_unknown_cell.v
+	! cmp -s $(LEAKAGE_NETLIST) build/cases/leakage_unknown_cell.v
+	! NETLIST=build/cases/leakage_unknown_cell.v CORNER=SS sta -no_splash -exit scripts/leakage.tcl \
+	  > build/cases/leakage_unknown_cell.log 2>&1
+	grep 'leakage: no library gives NOSUCHCELL' build/cases/leakage_unknown_cell.log
 
 # a grade's power by unit and cell class from its sign-off run, its sums held to the run's report
 POWER_RUNS ?= build/signoff
