@@ -90,6 +90,8 @@ export ECO_SRAM_LATE_DERATE = 1.5
 # After the routed repair an SLVT cell goes to its LVT twin where every path through it keeps this much setup
 # slack in the repair's own timing (flow/vt_recover.tcl): SLVT cells leak most at the slow, hot corner.
 export VT_RECOVER_SLACK = 30
+# Every timing end with less hold slack than this keeps the hold that it had.
+export VT_RECOVER_HOLD_GUARD = 15
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -47,32 +47,64 @@ foreach inst [$block getInsts] {
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
+
+# Hold can fall too: a swapped load on a launching net speeds its driver. Every end within the guard keeps its hold.
+set hold_guard $::env(VT_RECOVER_HOLD_GUARD)
+set guarded [dict create]
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_min]
+  if {$slack < $hold_guard} {
+    dict set guarded [get_full_name $pin] $slack
+  }
+}
+proc hold_losses {guarded} {
+  set lost {}
+  dict for {name slack} $guarded {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    if {[get_property $pin slack_min] < $slack - 0.001} {
+      lappend lost $name
+    }
+  }
+  return $lost
+}
 set electrical [violators]
 puts "vt: before: [vt_counts], worst setup [format %.2f $setup_before], worst hold [format %.2f $hold_before]"
 
-# candidates, the most slack first: an SLVT logic cell with an output on a signal net
+# candidates, the most slack first: an SLVT logic cell with no pin on a clock net. A flop would change its own
+# setup and hold and its clock leaf's load, which the checks here read at outputs only.
+proc output_slack {outputs} {
+  set slack 1e30
+  foreach pin $outputs {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} continue
-  set output {}
+  if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+  set outputs {}
   set clock 0
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getSigType] eq "CLOCK"} {
       set clock 1
     }
-    set output [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
   }
-  if {$clock || $output eq ""} continue
+  if {$clock || [llength $outputs] == 0} continue
   # each corner has its own library of the twin; any one names the cell
   set twin [lindex [get_lib_cells -quiet */[string range $master 0 end-2]L] 0]
   if {$twin eq ""} {
     error "vt: no LVT twin of $master"
   }
-  lappend candidates [list [get_property $output slack_max] [$inst getName] $master $twin $output]
+  lappend candidates [list [output_slack $outputs] [$inst getName] $master $twin $outputs]
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
 
@@ -80,11 +112,11 @@ set candidates [lsort -real -decreasing -index 0 $candidates]
 set ::swapped [dict create]
 set refused 0
 foreach candidate $candidates {
-  lassign $candidate slack name master twin output
-  if {[get_property $output slack_max] < $margin} continue
+  lassign $candidate slack name master twin outputs
+  if {[output_slack $outputs] < $margin} continue
   set cell [get_cells $name]
   replace_cell $cell $twin
-  if {[get_property $output slack_max] < $margin} {
+  if {[output_slack $outputs] < $margin} {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
     incr refused
   } else {
@@ -147,15 +179,50 @@ for {set round 0} {[worst_slack -max] < $floor && $round < 2000} {incr round} {
 puts "vt: $restored cells taken back on $round worst paths"
 
 # slew and capacitance: the swapped cells on a net with a new violation go back
+proc new_violators {before} {
+  set new {}
+  foreach pin [violators] {
+    if {$pin ni $before} {
+      lappend new $pin
+    }
+  }
+  return $new
+}
 set electrical_before $electrical
-set electrical [violators]
-if {[llength $electrical] > [llength $electrical_before]} {
+set electrical [new_violators $electrical_before]
+if {[llength $electrical] > 0} {
   set back [take_back [neighbours [get_cells -quiet -of_objects [get_pins -quiet $electrical]]]]
   puts "vt: $back cells taken back at slew or capacitance violations"
   incr restored $back
 }
 
-# A later swap beside a swapped cell can take its paths under the margin: such cells go back, until none is left.
+# the swapped cells on and beside the hold path of each guarded end that lost hold go back
+proc take_back_hold {guarded} {
+  set lost [hold_losses $guarded]
+  if {[llength $lost] == 0} {
+    return 0
+  }
+  set cells {}
+  foreach name $lost {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+  }
+  set back [take_back [neighbours [get_cells [lsort -unique $cells]]]]
+  puts "vt: $back cells taken back at [llength $lost] ends that lost hold"
+  return $back
+}
+
+# A later swap beside a swapped cell can take its paths under the margin, and a guarded end can lose hold: such
+# cells go back, until none is left.
 proc under_margin {margin} {
   set names {}
   dict for {name master} $::swapped {
@@ -170,9 +237,10 @@ proc under_margin {margin} {
   return $names
 }
 for {set round 0} {$round < 20} {incr round} {
-  set low [under_margin $margin]
-  if {[llength $low] == 0} break
-  incr restored [take_back $low]
+  set back [take_back [under_margin $margin]]
+  incr back [take_back_hold $guarded]
+  if {$back == 0} break
+  incr restored $back
 }
 puts "vt: $restored cells taken back in all"
 
@@ -195,9 +263,14 @@ foreach inst [$block getInsts] {
   set was [dict get $original $name]
   if {$master eq $was} continue
   incr changed
-  if {![string match *_ASAP7_75t_SL $was] || $master ne "[string range $was 0 end-2]L"} {
+  if {![string match *_ASAP7_75t_SL $was] || $master ne "[string range $was 0 end-2]L" || [[$inst getMaster] isSequential]} {
     lappend failures "$name went from $was to $master"
     continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend failures "$name is on the clock net [[$iterm getNet] getName]"
+    }
   }
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
     if {[get_property $pin slack_max] < $margin - 0.01} {
@@ -212,13 +285,15 @@ if {$setup_after < $floor - 0.01} {
   lappend failures setup
   puts "vt: FAIL worst setup [format %.2f $setup_after] under [format %.2f $floor]"
 }
-if {$hold_after < $hold_before - 0.5} {
+set lost [hold_losses $guarded]
+if {$hold_after < $hold_before || [llength $lost] > 0} {
   lappend failures hold
-  puts "vt: FAIL worst hold [format %.2f $hold_after] against [format %.2f $hold_before] before"
+  puts "vt: FAIL worst hold [format %.2f $hold_after] against [format %.2f $hold_before] before, [llength $lost] guarded ends lost hold: [lrange $lost 0 9]"
 }
-if {[llength [violators]] > [llength $electrical_before]} {
+set electrical [new_violators $electrical_before]
+if {[llength $electrical] > 0} {
   lappend failures electrical
-  puts "vt: FAIL [llength [violators]] slew and capacitance violations against [llength $electrical_before] before"
+  puts "vt: FAIL new slew or capacitance violations at [lrange $electrical 0 9]"
 }
 if {[llength $failures] > 0} {
   error "vt: FAIL"
