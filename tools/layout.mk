@@ -97,17 +97,23 @@ vt-recover:
 	test -s $(LAYOUT_ECO)/5_route.odb
 	grep -q '^vt: [0-9]* cells to LVT' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco/5_5_vt.log
 
-# the recovery's bad input, in a variant of its own so that the release's database is never written: swaps that
-# cost a path its margin are kept, and the stage must stop on the cells that lost it
-LAYOUT_VT_CASE = $(abspath $(LAYOUT_WORK))/results/asap7/acu/eco_vt_case
+# the recovery's bad inputs, each in a variant of its own so that the release's database is never written: swaps
+# that cost a path its margin kept, RVT twins, flops and clock cells swapped, and hold losses left. Each must stop
+# the stage on its own check without writing a database.
+VT_CASES = vt_recover_no_take_back vt_recover_rvt_twin vt_recover_flops vt_recover_no_hold_take_back
 vt-recover-cases:
-	rm -rf $(LAYOUT_VT_CASE) && mkdir -p $(LAYOUT_VT_CASE) build/cases
-	cp $(LAYOUT_ECO)/5_4_eco.odb $(LAYOUT_ECO)/5_route.sdc $(LAYOUT_ECO)/5_4_eco.spef $(LAYOUT_VT_CASE)/
-	sed -f tests/cases/vt_recover_no_take_back.sed flow/vt_recover.tcl > build/cases/vt_recover_no_take_back.tcl
-	! $(LAYOUT_FLOW) FLOW_VARIANT=eco_vt_case run RUN_SCRIPT=$(abspath build/cases/vt_recover_no_take_back.tcl) \
-	  RUN_LOG_NAME_STEM=5_5_vt > build/cases/vt_recover_no_take_back.log 2>&1
-	grep '^vt: FAIL' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco_vt_case/5_5_vt.log
-	test ! -e $(LAYOUT_VT_CASE)/5_route.odb
+	mkdir -p build/cases
+	for case in $(VT_CASES); do \
+	  results=$(abspath $(LAYOUT_WORK))/results/asap7/acu/$$case; \
+	  rm -rf $$results && mkdir -p $$results; \
+	  cp $(LAYOUT_ECO)/5_4_eco.odb $(LAYOUT_ECO)/5_route.sdc $(LAYOUT_ECO)/5_4_eco.spef $$results/; \
+	  sed -f tests/cases/$$case.sed flow/vt_recover.tcl > build/cases/$$case.tcl; \
+	  ! cmp -s flow/vt_recover.tcl build/cases/$$case.tcl || exit 1; \
+	  ! $(LAYOUT_FLOW) FLOW_VARIANT=$$case run RUN_SCRIPT=$(abspath build/cases/$$case.tcl) RUN_LOG_NAME_STEM=5_5_vt \
+	    > build/cases/$$case.log 2>&1 || exit 1; \
+	  grep -m 1 '^vt: FAIL' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/$$case/5_5_vt.log || exit 1; \
+	  test ! -e $$results/5_route.odb || exit 1; \
+	done
 
 finish: eco
 	rm -f $(LAYOUT_ECO)/6_final.def $(LAYOUT_ECO)/6_final.gds
