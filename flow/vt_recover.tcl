@@ -1,7 +1,8 @@
 # Leakage recovery on the routed database: an SLVT cell goes to its LVT twin where every path through it keeps
 # VT_RECOVER_SLACK of setup slack afterwards. The twins differ only in their implant layers, so the wires stay.
 # Timing is the routed repair's: its extraction read by each corner, the SRAM's delays taken
-# ECO_SRAM_LATE_DERATE times late. Clock cells, cells on clock nets and dont_touch cells stay as they are.
+# ECO_SRAM_LATE_DERATE times late. Flops, cells on clock nets or on the ports' paths and dont_touch cells stay
+# as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -82,10 +83,18 @@ proc output_slack {outputs} {
   }
   return $slack
 }
+# The cells on the ports' paths keep their threshold voltage too. The ports' budgets are the chip's, and a
+# metal-only ECO that taps one of those paths needs the room: with them swapped, the register-adding trial left
+# req_ready 12.5 ps short of its budget at 833 ps in the read-back (run e9).
+set port_cells [dict create]
+foreach cell [concat [get_fanin -to [all_outputs] -only_cells -flat] [get_fanout -from [all_inputs -no_clocks] -only_cells -flat]] {
+  dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
+}
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+  if {[dict exists $port_cells [string map {\\ {}} [$inst getName]]]} continue
   set outputs {}
   set clock 0
   foreach iterm [$inst getITerms] {
@@ -271,6 +280,9 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       lappend failures "$name is on the clock net [[$iterm getNet] getName]"
     }
+  }
+  if {[dict exists $port_cells [string map {\\ {}} $name]]} {
+    lappend failures "$name is on a port's path"
   }
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
     if {[get_property $pin slack_max] < $margin - 0.01} {
