@@ -100,7 +100,7 @@ vt-recover:
 # the recovery's bad inputs, each in a variant of its own so that the release's database is never written: swaps
 # that cost a path its margin kept, RVT twins, flops and clock cells swapped, and hold losses left. Each must stop
 # the stage on its own check without writing a database.
-VT_CASES = vt_recover_no_take_back vt_recover_rvt_twin vt_recover_flops vt_recover_no_hold_take_back
+VT_CASES = vt_recover_no_take_back vt_recover_rvt_twin vt_recover_flops vt_recover_no_hold_take_back vt_recover_port_cells
 vt-recover-cases:
 	mkdir -p build/cases
 	for case in $(VT_CASES); do \
