@@ -15,7 +15,9 @@ B2's clock, by a reviewer given the requirements, the specification, the change 
 back before release 1.2 (R38), so their fixes stand for a later release. R39 to R46 came from a review of release
 1.3's changes (the clock tree plan, the delay cells in the hold repair, the SRAM delay derate from the tree on, the
 spare flops on the tree with the register-adding ECO, the read-back's reference register and the power table), by a
-reviewer given the requirements, the specification, the change and the test layout t1. A run named test=NAME is a run of the self-checking testbench selected by
+reviewer given the requirements, the specification, the change and the test layout t1. R47 to R53 came from a
+review of the leakage recovery on the routed database, by a reviewer given the requirements, the specification, the
+change, run vt1 and the first closing run with it (r26). R54 was found by the closing run r29. A run named test=NAME is a run of the self-checking testbench selected by
 that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
 cases of R1 to R8. Every run is also repeated from random register and memory contents.
 
@@ -398,3 +400,70 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
        stage's proof pairs a used spare by its register's name. The 54 spare flops and their leaves are counted in
        the power table.
      - the register-adding trial ECO on the closing run's database and its sign-off with the clock tree frozen
+   * - R47
+     - Leakage recovery. The first version of the stage looked for clock nets on a cell's outputs only, so it
+       swapped 34 SLVT scan flops, whose clock net is an input's. At FF a swapped flop's own hold time rose by
+       about 2.2 ps (g_bank[4].u_bank.b1_forward_b2) and 224 clock arrivals moved with their leaves' load. Its
+       checks read outputs alone, so nothing bounded the flops' own setup and hold. A full adder was accepted on
+       one of its two outputs.
+     - moderate
+     - Flops and every cell with a pin on a clock net stay as they are, a swap is judged on all of a cell's
+       outputs, and the final check stops the stage on a changed flop or clock cell (bad input
+       tests/cases/vt_recover_flops.sed).
+     - runs vt1 and vt2 (runs/vt1-vt3-leakage-recovery.rst), make vt-recover-cases, the closing run
+   * - R48
+     - The stage compared only its own worst hold, 12.56 ps, with 0.5 ps of tolerance. Sign-off's worst hold end is
+       another one, about 2.9 ps lower, and a smaller LVT load on a launching net sped its driver: sign-off's worst
+       hold at FF fell from 10.89 to 10.72 ps in both modes, and 1,740 ends lost up to 2.31 ps.
+     - moderate
+     - Every timing end under 15 ps of hold in the stage's timing keeps the hold that it had; swaps on and beside
+       the hold path of an end that lost any go back (vt2: 19 cells at 3 ends). Bad input
+       tests/cases/vt_recover_no_hold_take_back.sed.
+     - vt2 (sign-off SDC at FF: 11.0 ps, as before the stage), the closing run's hold at FF
+   * - R49
+     - The 30 ps margin is read in the stage's timing, which reads the new worst path (u_scan.c2_incl[163] to
+       c3_incl[163], through a swapped OA331 cell) about 5 ps better than sign-off. acu_fast's worst setup falls
+       from 32.1 to about 28 ps, sign-off ends within 40 ps at 833 ps rise from 9 to 145, and paths into the SRAM
+       and the ports give up to 74 and 24 ps of their slack. A metal-only ECO cannot take an implant back and
+       wires spares onto these paths.
+     - minor
+     - Partly. From run vt3 the cells on the ports' paths keep their threshold voltage, after the register trial
+       on run r27's layout (vt2's step) failed the read-back with req_ready at -12.5 ps at 833 ps. The ports'
+       margins are then r21's, and both trials pass their read-backs as on r21's layout. Inside the block acu_fast
+       keeps 28.6 ps (r29). A margin in sign-off's terms, or a larger one on the spare clusters' cones, is left for
+       a later release.
+     - runs e9, vt3, r29 and the trials e10 and e11 (runs/r29-closing.rst)
+   * - R50
+     - The leakage report summed as zero the 16 inverters on SRAM read data, whose inputs have no state because the
+       SRAM's view has no function (0.1% of the total), and did not say that tap and filler cells are not in the
+       netlist.
+     - minor
+     - The report counts and names the cells that read no leakage, and says what it leaves out.
+     - make leakage on the closing run's netlist
+   * - R51
+     - The stage's slew and capacitance check compared the counts of violations, so a new violation that replaced
+       a cleared one passed.
+     - minor
+     - The violations are compared pin by pin. No bad input was written for this check, and it has not been seen
+       to fail.
+     - reading
+   * - R52
+     - Only one of the stage's checks had a bad input; the hold, cell-identity and clock checks had never failed.
+     - minor
+     - Bad inputs for the margin, the twin, flops and clock cells, and hold, each seen to stop the stage in a
+       variant of its own (make vt-recover-cases, run by make signoff). The slew check has none (R51).
+     - make vt-recover-cases
+   * - R53
+     - The specification still gave release 1.3's leakage from 9,125 SLVT cells and said that the slow corner is
+       not measured, and the commit's "worst hold unchanged" held only in the stage's own timing.
+     - minor
+     - The specification's Power section gives leakage at SS and TT before and after the stage from make leakage,
+       and the run record gives both timings.
+     - reading
+   * - R54
+     - The ports' filter of vt3 also holds every flop, since each is on the path of scan_en and of a reset, so the
+       bad input that lets flops through swapped none and passed. The closing run r29 failed on it (exit status
+       2) although no flop was at risk.
+     - minor
+     - The case lets flops through the ports' filter too (9b77742) and stops the stage on 34 swapped flops again.
+     - make vt-recover-cases on r29's build; a closing run of the mended commit is still to do

@@ -13,11 +13,12 @@ and acu_fast at 833 ps (1.2 GHz), both at SS, 0.63 V and 100 C. The layout is cl
 sign-off times it at its own period. One set of views serves both grades, with functional constraints of its own for
 each (see Views).
 
-Each figure below names the run that made it. This hand-off is release 1.3's. Its layout was first built by run
-r21, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8924c43, with the new clock tree, the
-delay cells in the hold repair and the spare flops on the tree: SIGNOFF PASS for both acu and acu_fast, and every
-project check passing but the power table, whose own fault commit 1c11607 mends (see the README for the closing
-run of the release commit). Releases 1.2 (r17, commit 7d00bcf), 1.1 (r12, commit 746a7ea) and 1.0 (r08, commit
+Each figure below names the run that made it. This hand-off is release 1.3's, from run r29, ``make signoff`` from
+a clean checkout of commit b4920e9: SIGNOFF PASS for both acu and acu_fast, and every project check passing. Its
+layout is that of run r21 (commit 8924c43), with the same placement, clock tree and wires, after a last step that
+moves 5,326 SLVT cells off the ports' paths to their LVT twins (*ACU Specification*, section Leakage). Figures that
+this step cannot change are given as r21 measured them. Releases 1.2 (r17, commit 7d00bcf), 1.1 (r12, commit
+746a7ea) and 1.0 (r08, commit
 73460fe) are described in the README. Figures that rest only on the floorplan, pin, grid and slice scripts, which did not
 change, are given as r08 measured them, read from its final database by ``make handoff`` or the floorplan check.
 Figures marked (est.) rest on the SRAM's typical-only timing model, which the constraints derate by 10% instead of
@@ -89,7 +90,7 @@ adds the drop along about 148 squares of M9, which the analysis leaves out. The 
 the grade that the chip uses.
 
 ====== ==================================== ====================================
-Rail   Macro's drop at 943 ps, r21 (est.)   Macro's drop at 833 ps, r21 (est.)
+Rail   Macro's drop at 943 ps, r29 (est.)   Macro's drop at 833 ps, r29 (est.)
 ====== ==================================== ====================================
 VDD    1.19% (8.3 mV)                       1.34% (9.4 mV)
 VSS    1.37% (9.6 mV)                       1.55% (10.8 mV)
@@ -134,7 +135,7 @@ mean insertion from its budget, while the inputs gain as much. In scan shift bot
 Beside each Liberty view, ``acu_MODE_CORNER_clocks.txt`` gives the same figures at that view's corner, measured from
 the macro's clock pin with an ideal edge there, so without the chip's driver: for each clock the mean register arrival
 and the register nearest it, to which the constraints refer the budgets, with its early and late arrival, and for each
-port the register of its worst path with that register's arrival. In run r21 the SS table gives clk_core a mean of
+port the register of its worst path with that register's arrival. In run r29 the SS table gives clk_core a mean of
 203.0 ps (reference g_bank[3].u_bank.b2_new[47], 183.9 ps early and 222.2 ps late) and hclk 127.6 ps.
 
 Resets
@@ -174,7 +175,7 @@ every port in scan shift  its own  2.0 ns      2.0 ns
 
 The budgets are the same in both grades, and the room inside the macro is the core period less the budget and the
 28 ps of setup uncertainty (see *ACU Specification*, section Other budgets). The margins below are the read-back's
-(``make handoff-check``) on the views of run r21. It places one macro in
+(``make handoff-check``) on the views of run r29. It places one macro in
 a chip, drives every input with BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view
 at 943 ps and at 833 ps with 28 ps of setup uncertainty on clk_core and 40 ps on hclk. A clk_core margin at 833 ps
 is 110 ps below the same port's margin at 943 ps, since the view and the budgets are the same.
@@ -184,7 +185,7 @@ Ports                     Margin at SS, 943 ps           Margin at SS, 833 ps
 ========================= ============================== ==============================
 req\_ inputs              165.4 ps (req_opcode[0])       55.4 ps (req_opcode[0])
 ret_credit                238.6 ps                       128.6 ps
-req_ready                 193.6 ps                       83.6 ps
+req_ready                 193.7 ps                       83.7 ps
 ret\_ outputs             170.1 ps (ret_lane_data[112])  60.1 ps (ret_lane_data[112])
 AHB-Lite inputs           294.3 ps (hwdata[21])          294.3 ps (hwdata[21])
 AHB-Lite outputs          477.7 ps (hrdata[0])           477.7 ps (hrdata[0])
@@ -198,21 +199,21 @@ read-back's. Before release 1.3 the read-back counted from the ends of the view'
 (266.8 ps) for inputs and the early end (143.4 ps, the SRAM clock trunk's) for outputs, which gave 56.3 ps, 81.1 ps,
 20.1 ps and 18.1 ps for the four clk_core groups at 833 ps on release 1.2's views (r17). req_ready and every ret\_ output come from registers,
 and every req\_ input and ret_credit goes straight to a register or through the admission logic. The worst port of
-each clk_core group has its register between 191.5 and 209.7 ps from the pin in r21's SS table, within 12 ps of the
+each clk_core group has its register between 191.5 and 209.7 ps from the pin in r29's SS table, within 12 ps of the
 mean. rst_core_n is asynchronous, so its margin is not judged. It reaches only its
 synchronizer and has no hold check.
 
 Inside the macro, each grade's sign-off times setup at SS and hold at FF in both modes on the layout of this hand-off.
-The worst slacks of run r21 are given below. Setup figures that pass an SRAM are estimates. The worst setup path in
+The worst slacks of run r29 are given below. Setup figures that pass an SRAM are estimates. The worst setup path in
 func mode runs from the inclusive scan's second stage into its third in both grades and passes no SRAM. Flat timing of the macro inside a
 chip, from acu.v and the SPEF, was not run.
 
 =========== ======= ============= ============
 Grade       Mode    Setup at SS   Hold at FF
 =========== ======= ============= ============
-acu         func    142.1 ps      10.9 ps
+acu         func    138.6 ps      10.9 ps
 acu         shift   7,294.1 ps    10.9 ps
-acu_fast    func    32.1 ps       10.9 ps
+acu_fast    func    28.6 ps       10.9 ps
 acu_fast    shift   7,294.1 ps    10.9 ps
 =========== ======= ============= ============
 
@@ -229,7 +230,7 @@ each gate passes its clock for the whole of shift whatever its functional enable
 operation. Sign-off holds scan_en constant in both modes (0 in func, 1 in shift) and times shift with both clocks at
 10 ns. The switch of scan_en between shift and capture is not signed off. The session of ``make handoff`` that writes
 each grade's functional constraints frees scan_en and times it as a clk_core input with the request budget (380 ps,
-0 ps at least) at that grade's period. In run r21 its setup slack at SS was 147.0 ps at 943 ps and 37.0 ps at
+0 ps at least) at that grade's period. In run r29 its setup slack at SS was 147.0 ps at 943 ps and 37.0 ps at
 833 ps, both at the test enable of the clock gate g_bank[4].u_bank.u_gate_b1, and its hold slack at FF was 26.1 ps at
 both periods. A tester that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has
 ample margin. The shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
@@ -262,7 +263,7 @@ acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a sess
                      constraints without the outside driver, which would be counted into every arc. The views
                      carry no clock period, so they serve both grades. Arcs that pass an SRAM, and the minimum
                      period of clk_core that the views give, rest on the typical-only SRAM model (est.). The
-                     minimum period at SS is 804.5 ps in the views of run r21.
+                     minimum period at SS is 804.6 ps in the views of run r29.
 acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
 acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
                      functional views have no arc on scan_en.
@@ -424,7 +425,7 @@ Known limits
 * The SRAM has only a typical timing view, so every figure that passes an SRAM is an estimate, and the kit gives it
   no layout, so the GDS holds an empty cell in its place. The chip's DRC and LVS of the SRAM area need the real
   macro.
-* The Liberty area is the cells' area (9,915.3 um\ :sup:`2` in the views of run r21), not the die's
+* The Liberty area is the cells' area (9,915.3 um\ :sup:`2` in the views of run r29), not the die's
   (15,135 um\ :sup:`2`). Take the size from the abstract.
 * The testbench checks the lengths of AHB-Lite transfers that send a command only with clk_core at 943 ps. At 833 ps
   their upper lengths are derived, not measured (see *ACU Interface*, section AHB-Lite).

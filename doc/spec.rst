@@ -437,7 +437,7 @@ Larger clusters (40 within 35 um) raised the skew to 45 ps and the hold buffers 
 RVT leaves needed more buffers (runs p1 to p16).
 
 =================================== ========================== ==========================
-Figure (run r21)                    SS                         FF
+Figure (runs r21 and r29)           SS                         FF
 =================================== ========================== ==========================
 clk_core registers' insertion       211.7 to 242.6 ps          117.1 to 140.4 ps
 mean, skew                          227.0 ps, 30.9 ps          129.1 ps, 23.2 ps
@@ -744,7 +744,7 @@ what-if, not a sign-off figure), the read path into B2 misses by 16 to 34 ps at 
 1.1) and passes at 943 ps, while the paths into the SRAM keep 136 ps or more. The lead did not all reach the read
 path: where it no longer bound, the repair left it slower. The layout therefore takes the SRAM's setup checks 1.5
 times late throughout, and from release 1.3 every repair from the clock tree on takes its delays 1.5 times late as
-well (runs p13 to p15), so that the repair keeps the read whole. In run r21 the read into B2 passes the what-if in
+well (runs p13 to p15), so that the repair keeps the read whole. In runs r21 and r29 the read into B2 passes the what-if in
 every bank, by 14.0 to 26.2 ps at 833 ps, with the SRAMs clocked at 155 to 172 ps and B2's registers at 252 to 262
 ps at SS (late arrivals). The 1.2 GHz grade rests on the SRAM's SS behaviour more than the 1.06 GHz grade does.
 
@@ -785,7 +785,7 @@ unless its sums equal the run's reported totals within 0.5%. Registers, clock ga
 their names. Every other cell takes the unit of the nearest registers that its output reaches through logic, or
 failing that of those that feed it, and a clock buffer takes the unit of its sinks where they all belong to one.
 
-The figures below are from run r21, the closing sign-off of release 1.3. The SRAM's figures rest on its
+The figures below are from run r29, the closing sign-off of release 1.3. The SRAM's figures rest on its
 typical-only Liberty view and are estimates. Sign-off adds the specification's 2.5 mW per SRAM at 943 ps (2.83 mW
 at 833 ps) to the power that the view gives it.
 
@@ -808,20 +808,20 @@ Unit                                Cells  At 943 ps At 833 ps Release 1.2, 943 
 =================================== ====== ========= ========= ======================
 acu_request                         1,685  1.11 mW   1.24 mW   1.56 mW
 acu_sorter                          4,504  3.73      4.16      4.17
-acu_scan                            9,444  5.07      5.64      5.71
+acu_scan                            9,444  5.01      5.58      5.71
 acu_dispatch                        1,185  1.11      1.23      1.29
-acu_bank, logic of one bank         2,614  1.89 to   2.10 to   2.08 to 2.30
-                                    to     2.09      2.32
+acu_bank, logic of one bank         2,614  1.88 to   2.08 to   2.08 to 2.30
+                                    to     2.05      2.27
                                     2,990
-acu_return                          13,192 8.45      9.40      9.50
+acu_return                          13,192 8.42      9.37      9.50
 acu_command                         1,533  0.39      0.44      0.45
 acu_ahb                             847    0.15      0.15      0.17
 reset synchronizers                 21     0.01      0.01      0.01
 clock tree shared by units          41     0.46      0.52      0.56
 spare cells and their clock leaves  773    0.20      0.22      0.00
-logic                               55,405 36.51     40.64     41.19
+logic                               55,405 36.19     40.29     41.19
 SRAMs, eight (est.)                 8      67.21     75.94     67.21
-total                                      103.73    116.58    108.40
+total                                      103.40    116.23    108.40
 =================================== ====== ========= ========= ======================
 
 Budget by cell class
@@ -830,23 +830,51 @@ Budget by cell class
 =================================== ====== ========= ========= ======================
 Class                               Cells  At 943 ps At 833 ps Release 1.2, 943 ps
 =================================== ====== ========= ========= ======================
-scan flops (SDFHx1 to SDFHx3)       9,022  15.43 mW  17.18 mW  15.54 mW
+scan flops (SDFHx1 to SDFHx3)       9,022  15.42 mW  17.18 mW  15.54 mW
 clock gates (ICGx1)                 58     0.12      0.14      0.12
 clock buffers                       755    6.22      6.93      9.79
 hold buffers                        5,066  0.84      0.93      1.54
-repair buffers                      6,712  4.26      4.73      4.22
-logic rebuilt by the repairs        2,845  1.05      1.16      0.64
+repair buffers                      6,712  4.20      4.67      4.22
+logic rebuilt by the repairs        2,845  0.98      1.09      0.64
 port buffers                        757    0.38      0.42      0.36
 slew buffers                        17     0.03      0.03      0.04
-synthesized logic                   29,417 8.13      9.04      8.94
+synthesized logic                   29,417 7.93      8.83      8.94
 spare cells                         756    0.07      0.08      0.00
 clock network (buffers and gates)          6.34      7.07      9.90
 =================================== ====== ========= ========= ======================
 
 The flops draw most of their power inside, at each clock edge (12.8 of 15.4 mW at 943 ps), and the workload clocks
-nearly all of them in most cycles. The clock buffers count the 17 leaves that clock spare flops alone. At TT the
-logic leaks 0.108 mW at 943 ps, 0.096 mW of it in 9,125 SLVT cells (0.127 and 0.113 mW in release 1.2). The
-SRAMs leak 1.03 mW (est.). The slow, hot corner, at which leakage is several times larger, is not measured.
+nearly all of them in most cycles. The clock buffers count the 17 leaves that clock spare flops alone.
+
+Leakage
+-------
+
+The repairs use SLVT cells where they need speed, and leave many of them on paths that no longer need it. After the
+routed repair, the layout's last step therefore moves an SLVT cell to its LVT twin, which has the same pins and
+differs only in its implant layers, wherever every path through the cell keeps 30 ps of setup slack at 833 ps in the
+repair's own timing (the SRAM's delays 1.5 times late). Flops, cells with a pin on a clock net, cells on the paths
+of any port and dont_touch cells stay as they are. Every end with less than 15 ps of hold keeps the hold that it
+had, and no net gains a slew or capacitance violation. The ports keep their cells because their budgets are the
+chip's, and a metal-only ECO that taps a port's path needs the room (runs vt1 to vt3).
+
+``make leakage`` sums the logic's leakage by threshold voltage from the final netlist and the kit's Liberty at each
+corner, with the default activity from the ports. The SRAMs, which have only a typical view, are left out (1.03 mW
+at TT, est.), and 16 inverters on SRAM read data read no leakage because the SRAM's view gives their inputs no
+state.
+
+======================================== ================ ================ ================
+Figure                                   Release 1.2, r17 Before, r21      Release 1.3, r29
+======================================== ================ ================ ================
+SLVT cells (share of 55,405; r17 55,899) 10,237 (18.3%)   9,223 (16.6%)    3,897 (7.0%)
+logic leakage at SS, make leakage        not measured     0.708 mW         0.467 mW
+of it in SLVT cells                      not measured     0.561 mW         0.275 mW
+logic leakage at TT, make leakage        not measured     0.105 mW         0.063 mW
+logic leakage at TT, power table, 943 ps 0.127 mW         0.108 mW         LEAKPT
+======================================== ================ ================ ================
+
+The step costs acu_fast about 4 ps of its worst setup slack at SS (the inclusive scan's second stage into its
+third), leaves hold at FF as it was, and keeps every port's margin in the hand-off read-back. Leakage at SS is about
+7.5 times that at TT, so the slow, hot corner that a GPU budgets for gains most from it.
 
 What the workload cannot show
 -----------------------------

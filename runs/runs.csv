@@ -53,3 +53,15 @@ r22-release-acu,8924c43 (r21 build),release sign-off,142.1,0,10.9,486,0,7714,sig
 r23-release-acu-fast,8924c43 (r21 build),release sign-off,32.1,0,10.9,486,0,7714,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record compared 18 of 18
 r24-closing,4b4331c,sign-off,142.1 (acu),0,10.9,486,0,7714,make signoff from a clean checkout: layout byte-identical to r21; acu SIGNOFF PASS record 18 of 18; acu_fast stopped by a full disk (OSError 28) and the later project checks could not write
 r24b-closing-rerun,4b4331c (r24 build),sign-off,32.1 (acu_fast),0,10.9,486,0,7714,acu_fast sign-off and every project check run again on r24's build after the disk was cleared: SIGNOFF PASS record 18 of 18; all checks pass; power table logic 36.51/40.64 mW clock 6.34/7.07 mW
+vt1-leakage-step,e0c9bbc on r21's repaired database,leakage step,27.6 (833),0,10.8,,,7714,first leakage step: 5895 SLVT cells to LVT; 34 SLVT scan flops swapped through their clock pins; sign-off-SDC hold at FF 10.72 (review R47 R48); bad input first passed then checks rewritten
+r25-closing,5780dad,sign-off,,,,,,,make signoff of release 1.3 without the leakage step; stopped during acu's sign-off (all its checks passed so far) when the step was taken in
+r26-closing,64de747,sign-off,,,,,,,make signoff with vt1's step; stage 5895 cells; stopped during acu's sign-off once the review found swapped flops
+vt2-leakage-step,fd03b21 on r21's repaired database,leakage step,27.6 (833),0,11.0,,,7714,flops and clock-net cells kept; ends under 15 ps keep their hold; 5869 cells to LVT; four bad inputs each stop it
+r27-closing,aa33f1c,sign-off,138.6 (acu),0,10.9,486,0,7714,make signoff with vt2's step: acu SIGNOFF PASS record 18 of 18 logic 36.17 mW; stopped in acu_fast's sign-off when r29 started
+r28-release-acu,aa33f1c (r27 build),release sign-off,,,,,,,signoff run --release for acu on r27's build; stopped with r27
+e9-trial-eco-register,aa33f1c on r27's layout,ECO read-back,,,,,,,register trial: stage passed; hand-off read-back FAIL req_ready -12.54 ps at 833 ps (the step had slowed the ports' paths); e8 gates trial read 3.11 ps; sign-offs stopped
+vt3-leakage-step,4e5de34 on r21's repaired database,leakage step,27.6 (833),0,11.0,,,7714,the ports' paths keep their cells too; 5326 cells to LVT; SLVT 3897; leakage at SS 0.467 mW (0.708 before)
+r29-closing,b4920e9,sign-off,138.6 (acu) 28.6 (acu_fast),0,10.9,486,0,7714,make signoff from a clean checkout: both grades SIGNOFF PASS record 18 of 18; every project check passed but the leakage step's flop bad input (stale after vt3; mended in 9b77742); exit 2; logic 36.19/40.29 mW clock 6.34/7.07 mW; SLVT 7.0%
+r30-release-acu,b4920e9 (r29 build),release sign-off,138.6,0,10.9,486,0,7714,signoff run --release for acu: SIGNOFF PASS with release true and no check unrun; record 18 of 18
+e10-trial-eco,b4920e9 on r29's layout,ECO sign-off,28.6 (833),0,10.9,,0,7714,gates-only trial: stage proof EQUIVALENT; acu_eco SIGNOFF PARTIAL 24 passed none failed record 14 of 14; acu_eco_943 8 passed; read-back passed (req_ready 28.66 ps)
+e11-trial-eco-register,b4920e9 on r29's layout,ECO sign-off,27.6 (833),0,10.9,,0,7714,register trial on spare_26_flop: stage proof EQUIVALENT; acu_eco_register SIGNOFF PARTIAL 24 passed none failed with clock_tree frozen; record 14 of 14; read-back passed (req_ready 13.77 ps)
