@@ -47,9 +47,9 @@ copied only the vias. It now copies the fill as well, and the figures below are 
 Results
 -------
 
-==================================  ===============================  ===============================
+=================================== ===============================  ===============================
 Item                                r04 (no M8 across the rows)      g1
-==================================  ===============================  ===============================
+=================================== ===============================  ===============================
 global route over adjusted capacity 3 gcell edges, by 1 track        5 gcell edges, by 5 tracks
 detailed route, first pass          0 violations                     230, none after route repair
 setup, SS, sign-off                 +47.5 ps                         +29.4 ps
@@ -60,7 +60,7 @@ static drop, VSS                    2.59%, memory clock buffer of    1.85%, clkb
                                     bank 6 (73.71, 107.46)           (63.13, 74.52)
 sign-off checks                     all pass                         grid, ir, slack, routing, drc pass;
                                                                      electrical fails
-==================================  ===============================  ===============================
+=================================== ===============================  ===============================
 
 The two layouts differ in placement and clock tree, so their drops differ more than their grids do. On
 g1's own placement, with both grids built on it and the flow's drop analysis (default activity, M9 as

@@ -33,9 +33,9 @@ The layout passed the sign-off checks grid, ir, slack, electrical, routing and d
 The deepest drop is now at the SRAM of bank 6, whose macro grid this run did not change. The worst
 standard cells, clock buffers at x = 68 um, y = 75 um, read 4.8 mV on VDD and 4.9 mV on VSS.
 
-===================================  ==================  ==================  ==================
+===================================  =================== ==================  ==================
 Item                                 control             g1                  g2
-===================================  ==================  ==================  ==================
+===================================  =================== ==================  ==================
 M8 across the rows                   none                55 straps, 0.40 um  549 straps, 0.20 um
 stacks from rail to M8               none                444                 4,440
 stack columns kept clear by slicing  18                  37                  40
@@ -52,7 +52,7 @@ drop VSS, sign-off                   2.59%, buffer 6     1.85%               1.3
 worst cell drop VDD, VSS             10.6, 18.2 mV       13.0, 13.0 mV       4.8, 4.9 mV
 mean cell drop VDD, VSS              1.91, 2.00 mV       1.85, 1.93 mV       0.80, 0.82 mV
 electrical                           pass                6 slew misses       pass
-===================================  ==================  ==================  ==================
+===================================  =================== ==================  ==================
 
 The control is the same flow on the same netlist with the generator's grid alone, M8 only over the
 SRAMs, and its sign-off figures equal r06's. Its SRAM nodes read 8.3 mV and

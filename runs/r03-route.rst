@@ -43,9 +43,9 @@ Other changes
 Results
 -------
 
-==================================  ========================  ========================
+=================================== ========================  ========================
 Item                                First routed layout       This run
-==================================  ========================  ========================
+=================================== ========================  ========================
 detailed route                      169 violations, 11.5 min  0 violations, 42 s
                                     of repair, 3 shorts left
 global route over adjusted capacity 64 gcell edges            3 gcell edges, by 1 track
@@ -56,7 +56,7 @@ port skew, sign-off                 29.7 ps                   25.2 ps
 static drop, VDD and VSS            not run                   1.69%, 2.48%
 placed cells, utilization           55,086, 69.3%             54,751, 69.4%
 SLVT share                          11.3%                     11.9%
-==================================  ========================  ========================
+=================================== ========================  ========================
 
 Setup by stage (flow's own timing, SS): +45 ps after the tree's repair, +38 ps on global routes, +18.8
 ps on extracted wires; hold at FF +10.0 ps on global routes and +7.3 ps extracted.

@@ -35,18 +35,18 @@ s15    s13 with BUFx2_ASAP7_75t_L (about 27 ps), committed as 4125330 and taken 
 Results
 -------
 
-=====  ==========  ===========  ============================  ==========================================
+=====  ==========  ============ ============================= ==========================================
 Run    Overflow    Hold         Read into B2, SRAM 1.5x       Outcome
        (gcell      buffers to   (ps, eight banks)
        edges)      global route
-=====  ==========  ===========  ============================  ==========================================
+=====  ==========  ============ ============================= ==========================================
 s10    254         5,785        -34.0 to -16.2 (sign-off)     release 1.2 candidate, r15
 h1     327         4,453        not timed                     fewer hold buffers, no less overflow
 s12    422         5,596        -37.4 to +0.4 (global route)  the repair spent the delay
 s13    357         6,282        +23.0 to +29.7 (global route) port skew over its bar at sign-off
 s14    1,265       not ended    not timed                     hold repair failed, dropped
 s15    382         5,968        +27.5 to +44.7 (sign-off)     every timing check and the what-if pass
-=====  ==========  ===========  ============================  ==========================================
+=====  ==========  ============ ============================= ==========================================
 
 In s12 the delay alone moved B2's clock from 277 to 285 ps to 319 to 329 ps, but the repair, which saw the read
 with the SRAM only 1.1 times late, left bank 3's read slower (-37.3 ps against -21.2 ps at s10's global route),
