@@ -98,9 +98,11 @@ vt-recover:
 	grep -q '^vt: [0-9]* cells to LVT' $(abspath $(LAYOUT_WORK))/logs/asap7/acu/eco/5_5_vt.log
 
 # the recovery's bad inputs, each in a variant of its own so that the release's database is never written: swaps
-# that cost a path its margin kept, RVT twins, flops and clock cells swapped, and hold losses left. Each must stop
-# the stage on its own check without writing a database.
-VT_CASES = vt_recover_no_take_back vt_recover_rvt_twin vt_recover_flops vt_recover_no_hold_take_back vt_recover_port_cells
+# that cost a path its margin kept, RVT twins, flops and clock cells swapped, hold losses left, the ports' cells
+# swapped, and a transition limit that most nets miss. Each must stop the stage on its own check without writing
+# a database.
+VT_CASES = vt_recover_no_take_back vt_recover_rvt_twin vt_recover_flops vt_recover_no_hold_take_back vt_recover_port_cells \
+  vt_recover_slew_limit
 vt-recover-cases:
 	mkdir -p build/cases
 	for case in $(VT_CASES); do \
