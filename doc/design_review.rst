@@ -444,14 +444,15 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
      - The stage's slew and capacitance check compared the counts of violations, so a new violation that replaced
        a cleared one passed.
      - minor
-     - The violations are compared pin by pin. No bad input was written for this check, and it has not been seen
-       to fail.
-     - reading
+     - The violations are compared pin by pin. Its bad input (tests/cases/vt_recover_slew_limit.sed, a 5 ps
+       transition limit set after the count) stops the stage on the new violations; it came after the closing
+       run r29.
+     - make vt-recover-cases on vt1's database
    * - R52
      - Only one of the stage's checks had a bad input; the hold, cell-identity and clock checks had never failed.
      - minor
      - Bad inputs for the margin, the twin, flops and clock cells, and hold, each seen to stop the stage in a
-       variant of its own (make vt-recover-cases, run by make signoff). The slew check has none (R51).
+       variant of its own (make vt-recover-cases, run by make signoff), and for the slew check since (R51).
      - make vt-recover-cases
    * - R53
      - The specification still gave release 1.3's leakage from 9,125 SLVT cells and said that the slow corner is

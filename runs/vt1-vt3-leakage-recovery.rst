@@ -74,8 +74,12 @@ Each of the four bad inputs stopped the stage without writing a database (``make
     vt_recover_flops              vt: FAIL 34 of 5879 changed cells: {g_bank\[1\].u_bank.b1_forward_b2$_DFF_P_ went from SDFHx1_ASAP7_75t_SL to SDFHx1_ASAP7_75t_L} ...
     vt_recover_no_hold_take_back  vt: FAIL worst hold 12.56 against 12.56 before, 3 guarded ends lost hold: ...
 
-The slew and capacitance check was not seen to fail: no swap in these runs made a violation, and no bad input was
-written for it.
+The slew and capacitance check was not seen to fail in these runs, since no swap made a violation. Its bad input
+came later (``tests/cases/vt_recover_slew_limit.sed``, a 5 ps transition limit set after the count) and stopped the
+stage on r21's repaired database after it had taken back every swap::
+
+    vt: 5334 cells taken back at slew or capacitance violations
+    vt: FAIL new slew or capacitance violations at _47778_/A1 _47774_/SN rebuffer1383/Y ...
 
 vt3
 ---
