@@ -92,12 +92,16 @@ The worst setup path at SS in both grades runs from u_scan.c2_incl[163] into u_s
 r30 and r31
 -----------
 
-``signoff run --release`` on r29's build: acu (r30, 23:37 to 00:25 UTC) and acu_fast (r31, from 00:24)::
+``signoff run --release`` on r29's build: acu (r30, 23:37 to 00:25 UTC) and acu_fast (r31, 00:24 to
+01:16)::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS acu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-r30's report gives release true and no check unrun. R31_RESULT
+Both reports give release true and no check unrun. They judge r29's build, whose own make signoff missed one
+project check, so they stand beside r29 rather than complete a release.
 
 e10 and e11
 -----------

@@ -65,3 +65,4 @@ r29-closing,b4920e9,sign-off,138.6 (acu) 28.6 (acu_fast),0,10.9,486,0,7714,make 
 r30-release-acu,b4920e9 (r29 build),release sign-off,138.6,0,10.9,486,0,7714,signoff run --release for acu: SIGNOFF PASS with release true and no check unrun; record 18 of 18
 e10-trial-eco,b4920e9 on r29's layout,ECO sign-off,28.6 (833),0,10.9,,0,7714,gates-only trial: stage proof EQUIVALENT; acu_eco SIGNOFF PARTIAL 24 passed none failed record 14 of 14; acu_eco_943 8 passed; read-back passed (req_ready 28.66 ps)
 e11-trial-eco-register,b4920e9 on r29's layout,ECO sign-off,27.6 (833),0,10.9,,0,7714,register trial on spare_26_flop: stage proof EQUIVALENT; acu_eco_register SIGNOFF PARTIAL 24 passed none failed with clock_tree frozen; record 14 of 14; read-back passed (req_ready 13.77 ps)
+r31-release-acu-fast,b4920e9 (r29 build),release sign-off,28.6,0,10.9,486,0,7714,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record 18 of 18
