@@ -869,12 +869,12 @@ SLVT cells (share of 55,405; r17 55,899) 10,237 (18.3%)   9,223 (16.6%)    3,897
 logic leakage at SS, make leakage        not measured     0.708 mW         0.467 mW
 of it in SLVT cells                      not measured     0.561 mW         0.275 mW
 logic leakage at TT, make leakage        not measured     0.105 mW         0.063 mW
-logic leakage at TT, power table, 943 ps 0.127 mW         0.108 mW         LEAKPT
+logic leakage at TT, power table, 943 ps 0.127 mW         0.108 mW         0.066 mW
 ======================================== ================ ================ ================
 
-The step costs acu_fast about 4 ps of its worst setup slack at SS (the inclusive scan's second stage into its
-third), leaves hold at FF as it was, and keeps every port's margin in the hand-off read-back. Leakage at SS is about
-7.5 times that at TT, so the slow, hot corner that a GPU budgets for gains most from it.
+The step costs acu_fast 3.5 ps of its worst setup slack at SS (32.1 to 28.6 ps, runs r21 and r29) (the inclusive scan's second stage into its
+third), leaves hold at FF as it was, and keeps every port's margin in the hand-off read-back. Leakage at SS is 7 to 7.5
+times that at TT, so the slow, hot corner that a GPU budgets for gains most from it.
 
 What the workload cannot show
 -----------------------------
