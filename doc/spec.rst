@@ -872,8 +872,8 @@ logic leakage at TT, make leakage        not measured     0.105 mW         0.063
 logic leakage at TT, power table, 943 ps 0.127 mW         0.108 mW         0.066 mW
 ======================================== ================ ================ ================
 
-The step costs acu_fast 3.5 ps of its worst setup slack at SS (32.1 to 28.6 ps, runs r21 and r29) (the inclusive scan's second stage into its
-third), leaves hold at FF as it was, and keeps every port's margin in the hand-off read-back. Leakage at SS is 7 to 7.5
+The step costs acu_fast 3.5 ps of its worst setup slack at SS, from 32.1 to 28.6 ps on the inclusive scan's second
+stage into its third (runs r21 and r29), leaves hold at FF as it was, and keeps every port's margin in the hand-off read-back. Leakage at SS is 7 to 7.5
 times that at TT, so the slow, hot corner that a GPU budgets for gains most from it.
 
 What the workload cannot show
