@@ -2079,6 +2079,23 @@ module acu_tb;
         canary = value;
         drain();
       end
+
+      // a beat offered in every cycle under a map whose fields all differ from the reset map: every beat accepted
+      // around hresetn runs the map in force at its transfer edge
+      for (int n = 0; n < 8; n++) begin
+        for (int field = 0; field < 8; field++) map[4*field+:4] = 4'((field + 1 + random_below(8)) % 9);
+        set_opmap(map);
+        enable_traffic(1'b1);
+        for (int beat = 0; beat < 80; beat++) offer(beat_random(3'(random_below(8)), 3), 0);
+        wait_accepted(beats_accepted + 10 + random_below(30));
+        reset_assert();
+        wait_core(10);
+        offer_queue.delete();
+        reset_release(null);
+        reset_recover();
+        drain();
+        check_canary(canary);
+      end
     end
 
     if (reset_core) begin
@@ -2126,6 +2143,29 @@ module acu_tb;
           for (int n = 0; n < 4; n++) offer(beat_random(3'(random_below(8)), random_below(4)));
           drain();
         end
+      end
+
+      // a CTRL write whose command is ready as the fabric sees CORE_IN_RESET fall, beats of k = 8 offered from the
+      // release and a second CTRL write behind it: the reload goes ahead of the first write's command, and no
+      // transfer waits more than 80 hclk cycles
+      for (int offset = -8; offset <= 32; offset++) begin
+        drain();
+        core_reset_assert();
+        txn = make_txn(1'b1, REG_CTRL, 32'h3);
+        first = make_txn(1'b1, REG_CTRL, 32'h3);
+        fork
+          core_reset_release();
+          begin
+            #(RESET_HCLK_CYCLES * 2ns + offset * 500ps);
+            for (int beat = 0; beat < 24; beat++) offer(beat_with_cycles(3'(random_below(8)), 8), 0);
+            ahb_submit(txn);
+            ahb_submit(first);
+          end
+        join
+        ahb_wait_done(first);
+        wait_core_running();
+        resync();
+        drain();
       end
       first_beat_after_reset = 1'b1;
       set_opmap(OPMAP_RESET);
