@@ -150,6 +150,7 @@ module acu
   ) u_request (
     .clk(clk_core),
     .rst(rst),
+    .fabric_rst(fabric_rst),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(req_ready),

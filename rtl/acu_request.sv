@@ -5,6 +5,7 @@ module acu_request
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 fabric_rst,
   input  logic                                 scan_en,
   input  logic                                 req_valid,
   output logic                                 req_ready,
@@ -108,11 +109,13 @@ module acu_request
   assign available_if_transfer = credit_in ? (credits != '0) : (credits != 6'd1);
   assign credit_available = transfer ? available_if_transfer : available_if_idle;
 
+  // fabric_rst clears ENABLE and loads the reset OPMAP at the next edge, so admission closes at that
+  // same edge: no beat is taken once the reset map is in force
   always_ff @(posedge clk) begin
     if (rst)
       ready <= 1'b0;
     else
-      ready <= enable & !drain & credit_available & !hold_next;
+      ready <= enable & !fabric_rst & !drain & credit_available & !hold_next;
   end
 
   // the register alone would stay high for the first cycle of a reset and
