@@ -83,6 +83,7 @@ module acu_ahb
   logic channel_idle;
   logic channel_done;
   logic reload_pending;
+  logic reload_due;
   logic in_reset_seen;
   logic reload_start;
   logic software_start;
@@ -249,8 +250,11 @@ module acu_ahb
   // reset, so the core never opens admission with mode registers that the fabric did not send.
   assign channel_idle = !cmd_req & !channel_release;
   assign channel_done = channel_release & !ack_sync;
-  assign reload_start = reload_pending & channel_idle & !in_reset_sync;
-  assign software_start = (bus_state == BUS_WAIT) & channel_idle & !reload_pending & !in_reset_sync;
+  // The reload is due from the cycle in which CORE_IN_RESET is seen to fall, so no transfer's command
+  // can start in that cycle ahead of it.
+  assign reload_due = reload_pending | (in_reset_seen & !in_reset_sync);
+  assign reload_start = reload_due & channel_idle & !in_reset_sync;
+  assign software_start = (bus_state == BUS_WAIT) & channel_idle & !reload_due & !in_reset_sync;
   assign command_start = reload_start | software_start;
 
   always_ff @(posedge hclk) begin
@@ -258,7 +262,7 @@ module acu_ahb
       reload_pending <= 1'b1;
       in_reset_seen <= 1'b0;
     end else begin
-      reload_pending <= (reload_pending | (in_reset_seen & !in_reset_sync)) & !reload_start;
+      reload_pending <= reload_due & !reload_start;
       in_reset_seen <= in_reset_sync;
     end
   end
