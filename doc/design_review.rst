@@ -7,19 +7,20 @@ requirements and the design. Each fault below was shown with a concrete failing 
 Specification* includes its fix. R1 to R9 came from the first review, and R10 to R12 from a second review of the
 corrected command channel and resets. R13 is the counterexample that the command handshake model found (see *ACU
 Specification*, section Protocol models). R14 to R19 were found in closure, in the power grid, the hand-off views,
-the specification's pin table and the testbench. R20 to R24 came from a review of the SRAM clock change for the
-1.2 GHz grade, by a reviewer given the requirements and the specification. R25 to R30 came from a review of release
+the specification's pin table and the testbench. R20 to R24 came from a review of the SRAM clock change for the 1.2
+GHz grade, by a reviewer given the requirements and the specification. R25 to R30 came from a review of release
 1.2's changes (the spare cells and the metal-only ECO stage, the SRAM clock trunk and the hold margin), by a
-reviewer given the requirements, the specification and the change. R31 to R37 came from a review of a delay of
-B2's clock, by a reviewer given the requirements, the specification, the change and run s15. That change was taken
-back before release 1.2 (R38), so their fixes stand for a later release. R39 to R46 came from a review of release
-1.3's changes (the clock tree plan, the delay cells in the hold repair, the SRAM delay derate from the tree on, the
-spare flops on the tree with the register-adding ECO, the read-back's reference register and the power table), by a
-reviewer given the requirements, the specification, the change and the test layout t1. R47 to R53 came from a
-review of the leakage recovery on the routed database, by a reviewer given the requirements, the specification, the
-change, run vt1 and the first closing run with it (r26). R54 was found by the closing run r29. A run named test=NAME is a run of the self-checking testbench selected by
-that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review holds the directed
-cases of R1 to R8. Every run is also repeated from random register and memory contents.
+reviewer given the requirements, the specification and the change. R31 to R37 came from a review of a delay of B2's
+clock, by a reviewer given the requirements, the specification, the change and run s15. That change was taken back
+before release 1.2 (R38), so their fixes stand for a later release. R39 to R46 came from a review of release 1.3's
+changes (the clock tree plan, the delay cells in the hold repair, the SRAM delay derate from the tree on, the spare
+flops on the tree with the register-adding ECO, the read-back's reference register and the power table), by a
+reviewer given the requirements, the specification, the change and the test layout t1. R47 to R53 came from a review
+of the leakage recovery on the routed database, by a reviewer given the requirements, the specification, the change,
+run vt1 and the first closing run with it (r26). R54 was found by the closing run r29. R55 and R56 are faults of
+release 1.3's RTL, each seen at the ports with legal input. A run named test=NAME is a run of the self-checking
+testbench selected by that plusarg, with reset=core, fabric or both choosing the resets of test=resets. test=review
+holds the directed cases of R1 to R8. Every run is also repeated from random register and memory contents.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +469,25 @@ cases of R1 to R8. Every run is also repeated from random register and memory co
      - minor
      - The case lets flops through the ports' filter too (9b77742) and stops the stage on 34 swapped flops again.
      - make vt-recover-cases on r29's build; a closing run of the mended commit is still to do
+   * - R55
+     - hresetn alone with a beat offered in every cycle under an OPMAP other than the reset map: fabric_rst loaded
+       the reset OPMAP and cleared ENABLE at the fourth clk_core edge after hresetn fell, while the admission
+       register was loaded at that edge from the ENABLE of the cycle before, so req_ready stayed high one more
+       cycle and the beat accepted at the fifth edge ran the reset map's operation (wrong data and a wrong word),
+       with its BEATS and LANES uncounted.
+     - serious
+     - fabric_rst clears the admission register at the edge at which it resets the mode registers, so the last
+       beat is accepted at the fourth edge (the fifth if the synchronizer resolves late) and runs the map of its
+       transfer edge. The credit stall count is unchanged.
+     - test=resets with reset=fabric and reset=both (eight hresetn pulses under a map whose every field differs
+       from the reset map), at both periods and at NUM_BANKS 4 to 8
+   * - R56
+     - A CTRL write whose decide cycle ended in the hclk cycle in which the fabric saw CORE_IN_RESET fall started
+       its command ahead of the reload, since the reload was marked pending only at the next hclk edge. Admission
+       opened before the reload, the reload drained behind beats of k = 8, and a transfer queued behind the write
+       waited 84 to 86 hclk cycles.
+     - medium
+     - The reload is due from the cycle in which CORE_IN_RESET is seen to fall: it starts in that cycle if the
+       channel is idle, and no transfer's command starts in it.
+     - test=resets with reset=core and reset=both (a CTRL write swept across the release of rst_core_n, beats of
+       k = 8 and a second CTRL write queued behind it), at both periods and at NUM_BANKS 4 to 8

@@ -317,8 +317,9 @@ rst_core_n alone            The core's reset is active from the third clk_core e
                             arrives.
 hresetn alone               The fabric registers take their reset values at the first hclk edge with hresetn low
                             (the second, when the assertion misses the first). hreadyout is high and no transfer is
-                            accepted. In the core, fabric_rst returns the mode registers to their reset values,
-                            which closes admission at once, and returns the command state to idle, which drops
+                            accepted. In the core, fabric_rst returns the mode registers to their reset values
+                            and clears the admission register at the same edge, so no beat is taken under the
+                            reset OPMAP, and returns the command state to idle, which drops
                             drain and cmd_ack. A command that has not issued its row operation is dropped. A window
                             operation already issued finishes in the bank, with no response data and no
                             acknowledge, and the next draining command waits for it like any other operation in
