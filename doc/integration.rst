@@ -439,7 +439,8 @@ Known limits
 * The grid takes M8 with a 0.20 um strap over every rail, 0.07 um from the next, and with 1.0 um straps over the
   SRAMs, and the abstract blocks M8 over the whole die. The M8 straps are joined to the M9 straps inside the macro,
   so the chip's grid needs to reach only the M9 straps.
-* ret_tag and ret_lane_data carry no reset and have meaning only while ret_valid is high.
+* ret_tag and ret_lane_data carry no reset, ret_lane_valid keeps the last beat's value, and all three have meaning
+  only while ret_valid is high.
 
 Rebuilding the views
 ====================

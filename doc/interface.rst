@@ -82,11 +82,11 @@ the capacity, so with NUM_BANKS below 8 two addresses that differ by a multiple 
 Request link
 ============
 
-A beat is transferred at a clk_core edge at which req_valid and req_ready are both high. The ACU samples the beat
-only at that edge, so it places no rule on req_valid or the beat in other cycles. req_ready comes from a register,
-masked by the core's synchronized reset, and depends on no input of the same cycle. It is high only when CTRL.ENABLE
-is set in the core, a credit is available, no beat ahead holds the front stages, no command drains the pipeline and
-the core is not in reset.
+A beat is transferred at a clk_core edge at which req_valid and req_ready are both high. The ACU samples the beat only
+at that edge, so it places no rule on req_valid or the beat in other cycles. req_ready comes from a register, masked
+by the core's synchronized reset, and depends on no input of the same cycle. It is high exactly when CTRL.ENABLE is
+set in the core, the credit count is above zero, no beat ahead holds the front stages, no command drains the pipeline
+and the core is not in reset, except that one more beat can be taken in the first cycle of a drain.
 
 The operation is read from OPMAP at the transfer edge, so a later OPMAP write never changes a beat already accepted.
 A beat with no active lane is accepted like any other and returns a beat whose lane data are all zero.
@@ -94,12 +94,13 @@ A beat with no active lane is accepted like any other and returns a beat whose l
 Return link
 ===========
 
-Each accepted beat returns exactly one beat, in the order of acceptance. ret_valid is high for one cycle per beat,
-and return beats may follow in consecutive cycles. ret_tag and ret_lane_valid repeat the request, and ret_lane_data
-holds each active lane's fetched value and zero for each inactive lane. The receiver must take every beat, because
-the link has no ready. ret_valid and ret_lane_valid are reset, but ret_tag and ret_lane_data are not, so they are
-unknown after power-up until the first return beat and carry meaning only while ret_valid is high. A slot is reserved for each beat at its acceptance, so the ACU never offers more beats than the
-receiver has given credits.
+Each accepted beat returns exactly one beat, in the order of acceptance. ret_valid is high for one cycle per beat, and
+return beats may follow in consecutive cycles. ret_tag and ret_lane_valid repeat the request, and ret_lane_data holds
+each active lane's fetched value and zero for each inactive lane. The receiver must take every beat, because the link
+has no ready. ret_valid and ret_lane_valid are reset, but ret_tag and ret_lane_data are not, so they are unknown after
+power-up until the first return beat and carry meaning only while ret_valid is high. ret_lane_valid keeps the last
+beat's value between beats, so it too carries meaning only while ret_valid is high. A slot is reserved for each beat
+at its acceptance, so the ACU never offers more beats than the receiver has given credits.
 
 A beat accepted at edge 1 is returned at edge 15 (ret_valid high after edge 14) when neither it nor any beat ahead of
 it in the pipeline needs more than one issue cycle. A beat needs k issue cycles, where k is the largest number of
@@ -145,8 +146,8 @@ OPMAP write during traffic                  Beats on the earlier side of the com
                                             new map.
 CTRL.ENABLE cleared during traffic          Beats on the earlier side complete and return. req_ready stays low after
                                             the command.
-CTRL.COUNT_ENABLE changed during traffic    Every event of a beat on the earlier side is counted under the old
-                                            setting, and every event of a later beat under the new one.
+CTRL.COUNT_ENABLE changed by a CTRL write   Every event of a beat on the earlier side is counted under the old
+during traffic                              setting, and every event of a later beat under the new one.
 counter read during traffic                 The value at one clk_core edge between the address phase and the response.
                                             A counter shows an event two clk_core edges after it, ROW_UPDATES three.
                                             Which events of the traffic fall before that edge is free.
@@ -163,9 +164,10 @@ credit with the count at 63                 Dropped. CREDIT_OVERFLOW is set unle
 AHB-Lite
 ========
 
-The ACU is an AHB-Lite slave with a 4 KiB address region, of which offsets 0x00 to 0x30 are mapped. A transfer's
-address phase is taken at an hclk edge with hsel, hready and htrans[1] high, so NONSEQ and SEQ transfers are served
-alike and each is a single transfer. IDLE and BUSY transfers, and cycles with hsel low, get a zero-wait OKAY.
+The ACU is an AHB-Lite slave with a 4 KiB address region, of which offsets 0x00 to 0x14 and 0x20 to 0x30 are mapped. A
+transfer's address phase is taken at an hclk edge with hsel, hready and htrans[1] high, so NONSEQ and SEQ transfers
+are served alike and each is a single transfer. IDLE and BUSY transfers, and cycles with hsel low, get a zero-wait
+OKAY.
 
 Only 32-bit transfers are served (hsize = 2 with haddr[1:0] = 0). Other sizes, unaligned addresses, unmapped offsets,
 writes to a read-only register, and OPMAP writes with any field above 8 get an ERROR and have no effect. An ERROR has
@@ -212,8 +214,8 @@ at 833 ps.
 
 A command that drains waits in addition until every beat in the pipeline has returned, at most about 70 clk_core
 cycles (about 35 hclk cycles at 943 ps, fewer at 833 ps) with eight beats of k = 8 ahead of it. A reload (see
-Resets) has priority over the transfer's command and may be ahead of it, with its own drain. No transfer waits more
-than 80 hclk cycles in either grade.
+Resets) has priority over the transfer's command and may be ahead of it, with its own drain. No transfer's data phase
+lasts more than 80 hclk cycles in either grade.
 
 While the fabric sees CORE_IN_RESET, a transfer that needs the core gets an ERROR after its decide cycle and one
 more wait cycle, so its data phase takes four hclk cycles. A command
@@ -248,11 +250,11 @@ the capacity only when the core uses it.
 
 STATUS shows core flags, each a core register, through synchronizers, so each lags the core by one clk_core cycle and
 up to three hclk cycles. IDLE is 1 when no beat or row operation is in the pipeline, and 0 during a core reset.
-CORE_IN_RESET is 1 while the core's reset is active. CREDIT_OVERFLOW is the sticky credit overflow flag. It is
-cleared by a core reset but not by hresetn, and an overflow at the clk_core edge of a clear keeps it set. After both
-resets end, STATUS reads 0x00000001. A STATUS write
-with bit 2 set clears CREDIT_OVERFLOW before its OKAY response, and a write with bit 2 clear has no effect. A
-COUNTER_CLEAR write with bit 0 clear has no effect.
+CORE_IN_RESET is 1 while the core's reset is active. CREDIT_OVERFLOW is the sticky credit overflow flag. It is cleared
+by a core reset but not by hresetn, and an overflow at the clk_core edge of a clear keeps it set. After both resets
+end, STATUS reads 0x00000001. A STATUS write with bit 2 set clears CREDIT_OVERFLOW before its OKAY response, so a
+STATUS read after the OKAY shows it clear unless a credit has overflowed since, and a write with bit 2 clear has no
+effect. A COUNTER_CLEAR write with bit 0 clear has no effect.
 
 A WINDOW_DATA read returns the addressed word, and a write replaces it and leaves the other word of its row unchanged.
 Window accesses work whether ENABLE is set or not, and are not counted as row updates.
@@ -282,7 +284,8 @@ accepts a transfer
 while the logic behind it is in reset. rst_core_n takes effect in the core from the third clk_core edge after it
 falls (the fourth if its synchronizer resolves late) and is released at the fourth clk_core edge after it rises.
 hresetn acts on the fabric registers from the first hclk edge at which it is low (the second if its asynchronous fall
-misses the first).
+misses the first). In the core no beat is accepted after the fourth clk_core edge after hresetn falls (the fifth if
+its synchronizer resolves late), and every beat accepted runs the OPMAP of its transfer edge.
 
 ========================== ========================================================================================
 Event                      Outcome
@@ -290,12 +293,14 @@ Event                      Outcome
 rst_core_n alone           Beats whose return was not yet driven when the reset took effect are dropped without a
                            return beat. Each of their row operations is written whole or not at all, and every
                            other word keeps its value. req_ready is low from the first cycle in which the reset
-                           acts, and ret_valid is low while it acts. Credits, counters, CREDIT_OVERFLOW and the
-                           core's mode copy (ENABLE 0, COUNT_ENABLE 0, OPMAP identity) clear. The fabric registers
-                           keep their values. STATUS.CORE_IN_RESET is set and STATUS.IDLE reads 0.
+                           acts, and ret_valid from the second. A beat returned in the first cycle is complete.
+                           Credits, counters, CREDIT_OVERFLOW and the core's mode copy (ENABLE 0, COUNT_ENABLE 0,
+                           OPMAP identity) clear. The fabric registers keep their values. STATUS.CORE_IN_RESET is set
+                           and STATUS.IDLE reads 0.
 hresetn alone              CTRL, OPMAP and WINDOW_ADDR take their reset values and the transfer in progress is
                            abandoned. hreadyout is high and no transfer is accepted while hresetn is low. The core
-                           closes admission at once, and beats already accepted complete and return normally.
+                           closes admission at once and clears its COUNT_ENABLE, so events of beats in flight after
+                           that edge are not counted, and beats already accepted complete and return normally.
                            Counters, CREDIT_OVERFLOW and SRAM contents keep their values.
 both together              The union of the two. Their order of assertion and release is free.
 ========================== ========================================================================================
