@@ -86,7 +86,8 @@ A beat is transferred at a clk_core edge at which req_valid and req_ready are bo
 at that edge, so it places no rule on req_valid or the beat in other cycles. req_ready comes from a register, masked
 by the core's synchronized reset, and depends on no input of the same cycle. It is high exactly when CTRL.ENABLE is
 set in the core, the credit count is above zero, no beat ahead holds the front stages, no command drains the pipeline
-and the core is not in reset, except that one more beat can be taken in the first cycle of a drain.
+and the core is not in reset, except that one more beat can be taken in the first cycle of a drain and
+req_ready rises one cycle after a drain ends.
 
 The operation is read from OPMAP at the transfer edge, so a later OPMAP write never changes a beat already accepted.
 A beat with no active lane is accepted like any other and returns a beat whose lane data are all zero.
