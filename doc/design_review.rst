@@ -233,9 +233,11 @@ holds the directed cases of R1 to R8. Every run is also repeated from random reg
        cause. A fifth (run s15) clocked B2's registers about 27 ps later and passed the what-if in every bank
        by 27.5 to 44.7 ps, but failed the hand-off read-back (R38), so release 1.2 does not take it. In release
        1.3 every repair from the tree on takes the SRAM's delays 1.5 times late, and the what-if passes in
-       every bank by 14.0 to 26.2 ps (run r21). Hold into the SRAM passes at sign-off (see R42).
-     - make sram-whatif on runs s4, s7, s8, s10, s15 and r21 (runs/s1-s10-spares-sram-clock-hold.rst,
-       runs/s12-s15-b2-clock-delay.rst, runs/r21-record.rst)
+       every bank by 14.0 to 26.2 ps (run r21). On the layout of the mended RTL (run r33) it takes -0.7 to +31.0 ps and
+       misses in bank 3, where the routed repair ended 3.47 ps short in its own timing. Hold into the SRAM passes at
+       sign-off (see R42).
+     - make sram-whatif on runs s4, s7, s8, s10, s15, r21 and r33 (runs/s1-s10-spares-sram-clock-hold.rst,
+       runs/s12-s15-b2-clock-delay.rst, runs/r21-record.rst, runs/r33-closing.rst)
    * - R27
      - The hold repair aimed at 15 ps costs about 800 more hold buffers (4,988 to 5,785), most in the bank and
        return columns, and global routing overflows 254 gcell edges against 129. The allowance of 4 to 6 ps for

@@ -13,14 +13,14 @@ and acu_fast at 833 ps (1.2 GHz), both at SS, 0.63 V and 100 C. The layout is cl
 sign-off times it at its own period. One set of views serves both grades, with functional constraints of its own for
 each (see Views).
 
-Each figure below names the run that made it. This hand-off is release 1.3's, from run r29, ``make signoff`` from
-a clean checkout of commit b4920e9: SIGNOFF PASS for both acu and acu_fast, and every project check passing. Its
-layout is that of run r21 (commit 8924c43), with the same placement, clock tree and wires, after a last step that
-moves 5,326 SLVT cells off the ports' paths to their LVT twins (*ACU Specification*, section Leakage). Figures that
-this step cannot change are given as r21 measured them. Releases 1.2 (r17, commit 7d00bcf), 1.1 (r12, commit
-746a7ea) and 1.0 (r08, commit
-73460fe) are described in the README. Figures that rest only on the floorplan, pin, grid and slice scripts, which did not
-change, are given as r08 measured them, read from its final database by ``make handoff`` or the floorplan check.
+Each figure below names the run that made it. This hand-off is release 1.3's, from run r33, ``make signoff`` from
+a clean checkout of commit f0a82db: SIGNOFF PASS for both acu and acu_fast, and every project check passing. Its
+layout was built from synthesis of the RTL with two reset faults mended (*ACU Design Review*, rows R55 and R56),
+and ends with a last step that moves 5,197 SLVT cells off the ports' paths to their LVT twins (*ACU
+Specification*, section Leakage). Releases 1.2 (r17, commit 7d00bcf), 1.1 (r12, commit 746a7ea) and 1.0 (r08,
+commit 73460fe) are described in the README. Figures that rest only on the floorplan, pin, grid and slice
+scripts, which did not change, are given as r08 measured them, read from its final database by ``make handoff`` or
+the floorplan check.
 Figures marked (est.) rest on the SRAM's typical-only timing model, which the constraints derate by 10% instead of
 5%, or on its Liberty power.
 
@@ -90,11 +90,13 @@ adds the drop along about 148 squares of M9, which the analysis leaves out. The 
 the grade that the chip uses.
 
 ====== ==================================== ====================================
-Rail   Macro's drop at 943 ps, r29 (est.)   Macro's drop at 833 ps, r29 (est.)
+Rail   Macro's drop at 943 ps, r33 (est.)   Macro's drop at 833 ps, r33 (est.)
 ====== ==================================== ====================================
 VDD    1.19% (8.3 mV)                       1.34% (9.4 mV)
-VSS    1.37% (9.6 mV)                       1.55% (10.8 mV)
+VSS    1.37% (9.6 mV)                       1.55% (10.9 mV)
 ====== ==================================== ====================================
+
+In run r33 the deepest point of each net lies at the SRAM of bank 6, at both periods.
 
 The specification assumes 2.5 mW per SRAM at 943 ps and 2.83 mW at 833 ps, each at full read and write rate. On
 release 1.0's layout (r08, 943 ps) the analysis took each cell's power from the testbench's sustained workload at the
@@ -109,34 +111,35 @@ Clocks
 clk_core runs at 943 ps in acu and at 833 ps in acu_fast, and hclk at 2 ns in both. The two are unrelated, and every
 path between them is a synchronized crossing inside the macro, so the chip needs no timing between them. No clock is
 generated or divided inside. Each SRAM's clock pins have a buffer of their own, and the eight buffers hang on a trunk
-of their own from the clk_core pin's net, about 90 ps ahead of B2's registers at SS (in release 1.1 they were fed
-two buffers below the pin, with B2's registers). The insertion does not depend on the grade. Each clock's insertion
-from its pin to the registers and to the SRAM clock pins, the driver at the pin (BUFx2_ASAP7_75t_R) included, taken
-midway between early and late arrival, with its mean and skew at SS and FF, is given below as ``make clock-report``
-measured it on the final extraction of run r21.
+of their own from the clk_core pin's net, 74 to 96 ps ahead of B2's registers at SS in run r33 (in release 1.1 they
+were fed two buffers below the pin, with B2's registers). The insertion does not depend on the grade. Each clock's
+insertion from its pin to the registers and to the SRAM clock pins, the driver at the pin (BUFx2_ASAP7_75t_R)
+included, taken midway between early and late arrival, with its mean and skew at SS and FF, is given below as
+``make clock-report`` measured it on the final extraction of run r33.
 
 ======== ====== ========================== ============ ========== ==============================================
 Clock    Corner Insertion, registers       Mean         Skew       SRAM clock pins
 ======== ====== ========================== ============ ========== ==============================================
-clk_core SS     211.7 to 242.6 ps          227.0 ps     30.9 ps    142.7 to 157.0 ps
-clk_core FF     117.1 to 140.4 ps          129.1 ps     23.2 ps    95.8 to 110.2 ps
-hclk     SS     139.8 to 144.4 ps          142.0 ps     4.6 ps
-hclk     FF     79.2 to 86.5 ps            82.9 ps      7.3 ps
+clk_core SS     208.4 to 236.2 ps          222.0 ps     27.8 ps    145.5 to 161.8 ps
+clk_core FF     114.3 to 134.4 ps          123.5 ps     20.1 ps    89.6 to 106.0 ps
+hclk     SS     141.9 to 143.8 ps          142.9 ps     1.9 ps
+hclk     FF     80.4 to 87.4 ps            84.0 ps      7.0 ps
 ======== ====== ========================== ============ ========== ==============================================
 
 The port budgets count from the registers' mean arrival, so the chip's tree must reach the macro's clk_core pin
-earlier than the chip's own registers by the mean insertion, 227.0 ps at SS and 129.1 ps at FF in the table above.
+earlier than the chip's own registers by the mean insertion, 222.0 ps at SS and 123.5 ps at FF in the table above.
 The Liberty views carry the insertion only as the min and max clock tree path arcs on each clock pin. For clk_core
-these give a range, and its early end is the SRAM clock trunk's, about 90 ps ahead of any register, so neither end is
-the figure to balance to. Each port's setup, hold and clock-to-output arcs already hold its own register's arrival,
-so the chip needs no per-port figure beyond them. Counted from the pin instead of the mean, each output loses the
-mean insertion from its budget, while the inputs gain as much. In scan shift both clocks run at 10 ns.
+these give a range, and its early end is the SRAM clock trunk's, 46.6 ps or more ahead of every register at SS in the
+table above, so neither end is the figure to balance to. Each port's setup, hold and clock-to-output arcs already
+hold its own register's arrival, so the chip needs no per-port figure beyond them. Counted from the pin instead of
+the mean, each output loses the mean insertion from its budget, while the inputs gain as much. In scan shift both
+clocks run at 10 ns.
 
 Beside each Liberty view, ``acu_MODE_CORNER_clocks.txt`` gives the same figures at that view's corner, measured from
 the macro's clock pin with an ideal edge there, so without the chip's driver: for each clock the mean register arrival
 and the register nearest it, to which the constraints refer the budgets, with its early and late arrival, and for each
-port the register of its worst path with that register's arrival. In run r29 the SS table gives clk_core a mean of
-203.0 ps (reference g_bank[3].u_bank.b2_new[47], 183.9 ps early and 222.2 ps late) and hclk 127.6 ps.
+port the register of its worst path with that register's arrival. In run r33 the SS table gives clk_core a mean of
+184.7 ps (reference u_dispatch.d_incl[69], 166.6 ps early and 202.7 ps late) and hclk 128.7 ps.
 
 Resets
 ======
@@ -175,7 +178,7 @@ every port in scan shift  its own  2.0 ns      2.0 ns
 
 The budgets are the same in both grades, and the room inside the macro is the core period less the budget and the
 28 ps of setup uncertainty (see *ACU Specification*, section Other budgets). The margins below are the read-back's
-(``make handoff-check``) on the views of run r29. It places one macro in
+(``make handoff-check``) on the views of run r33. It places one macro in
 a chip, drives every input with BUFx2_ASAP7_75t_R and loads every output with 5 fF, and times the functional SS view
 at 943 ps and at 833 ps with 28 ps of setup uncertainty on clk_core and 40 ps on hclk. A clk_core margin at 833 ps
 is 110 ps below the same port's margin at 943 ps, since the view and the budgets are the same.
@@ -183,38 +186,38 @@ is 110 ps below the same port's margin at 943 ps, since the view and the budgets
 ========================= ============================== ==============================
 Ports                     Margin at SS, 943 ps           Margin at SS, 833 ps
 ========================= ============================== ==============================
-req\_ inputs              165.4 ps (req_opcode[0])       55.4 ps (req_opcode[0])
-ret_credit                238.6 ps                       128.6 ps
-req_ready                 193.7 ps                       83.7 ps
-ret\_ outputs             170.1 ps (ret_lane_data[112])  60.1 ps (ret_lane_data[112])
-AHB-Lite inputs           294.3 ps (hwdata[21])          294.3 ps (hwdata[21])
-AHB-Lite outputs          477.7 ps (hrdata[0])           477.7 ps (hrdata[0])
+req\_ inputs              163.3 ps (req_lane_valid[0])   53.3 ps (req_lane_valid[0])
+ret_credit                245.9 ps                       135.9 ps
+req_ready                 218.8 ps                       108.8 ps
+ret\_ outputs             191.6 ps (ret_lane_data[206])  81.6 ps (ret_lane_data[206])
+AHB-Lite inputs           298.4 ps (hwdata[25])          298.4 ps (hwdata[25])
+AHB-Lite outputs          442.8 ps (hrdata[31])          442.8 ps (hrdata[31])
 ========================= ============================== ==============================
 
 Each margin counts from the reference register of the view's clock table, at its late arrival for inputs and its
 early arrival for outputs, with the driver's delay to the macro's clock pin added. That is the safe side of each.
-Sign-off times the same budgets with the reference's late arrival at the outputs too, and credits the clock path
-that the reference shares with the port's register, so its output margins read about 30 ps higher than the
-read-back's. Before release 1.3 the read-back counted from the ends of the view's insertion range instead, the late end
-(266.8 ps) for inputs and the early end (143.4 ps, the SRAM clock trunk's) for outputs, which gave 56.3 ps, 81.1 ps,
-20.1 ps and 18.1 ps for the four clk_core groups at 833 ps on release 1.2's views (r17). req_ready and every ret\_ output come from registers,
-and every req\_ input and ret_credit goes straight to a register or through the admission logic. The worst port of
-each clk_core group has its register between 191.5 and 209.7 ps from the pin in r29's SS table, within 12 ps of the
-mean. rst_core_n is asynchronous, so its margin is not judged. It reaches only its
-synchronizer and has no hold check.
+Sign-off times the same budgets with the reference's late arrival at the outputs too, and credits the clock path that
+the reference shares with the port's register, so its output margins read higher than the read-back's, in run r33 by
+35.7 ps for req_ready and 39.4 ps for the ret\_ outputs. Before release 1.3 the read-back counted from the ends of
+the view's insertion range instead, the late end (266.8 ps) for inputs and the early end (143.4 ps, the SRAM clock
+trunk's) for outputs, which gave 56.3 ps, 81.1 ps, 20.1 ps and 18.1 ps for the four clk_core groups at 833 ps on
+release 1.2's views (r17). req_ready and every ret\_ output come from registers, and every req\_ input and ret_credit
+goes straight to a register or through the admission logic. The worst port of each clk_core group has its register
+between 178.4 and 181.3 ps from the pin in r33's SS table, within 7 ps of the mean. rst_core_n is asynchronous, so
+its margin is not judged. It reaches only its synchronizer and has no hold check.
 
 Inside the macro, each grade's sign-off times setup at SS and hold at FF in both modes on the layout of this hand-off.
-The worst slacks of run r29 are given below. Setup figures that pass an SRAM are estimates. The worst setup path in
+The worst slacks of run r33 are given below. Setup figures that pass an SRAM are estimates. The worst setup path in
 func mode runs from the inclusive scan's second stage into its third in both grades and passes no SRAM. Flat timing of the macro inside a
 chip, from acu.v and the SPEF, was not run.
 
 =========== ======= ============= ============
 Grade       Mode    Setup at SS   Hold at FF
 =========== ======= ============= ============
-acu         func    138.6 ps      10.9 ps
-acu         shift   7,294.1 ps    10.9 ps
-acu_fast    func    28.6 ps       10.9 ps
-acu_fast    shift   7,294.1 ps    10.9 ps
+acu         func    141.9 ps      11.6 ps
+acu         shift   7,299.2 ps    11.6 ps
+acu_fast    func    31.9 ps       11.6 ps
+acu_fast    shift   7,299.2 ps    11.6 ps
 =========== ======= ============= ============
 
 Scan
@@ -230,10 +233,10 @@ each gate passes its clock for the whole of shift whatever its functional enable
 operation. Sign-off holds scan_en constant in both modes (0 in func, 1 in shift) and times shift with both clocks at
 10 ns. The switch of scan_en between shift and capture is not signed off. The session of ``make handoff`` that writes
 each grade's functional constraints frees scan_en and times it as a clk_core input with the request budget (380 ps,
-0 ps at least) at that grade's period. In run r29 its setup slack at SS was 147.0 ps at 943 ps and 37.0 ps at
-833 ps, both at the test enable of the clock gate g_bank[4].u_bank.u_gate_b1, and its hold slack at FF was 26.1 ps at
-both periods. A tester that changes scan_en with the clocks stopped, or one full shift period ahead of the next edge, has
-ample margin. The shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
+0 ps at least) at that grade's period. In run r33 its setup slack at SS was 147.85 ps at 943 ps and 37.85 ps at
+833 ps, both at the test enable of the clock gate g_bank[6].u_bank.u_gate_b0, and its hold slack at FF was 23.56 ps
+at both periods. A tester that changes scan_en with the clocks stopped, or one full shift period ahead of the next
+edge, has ample margin. The shift Liberty views leave scan_en free, so that they carry its checks against both clocks.
 
 Views
 =====
@@ -263,7 +266,7 @@ acu_func_ff.lib      5% derates, the SRAMs' with 10%. Each was written in a sess
                      constraints without the outside driver, which would be counted into every arc. The views
                      carry no clock period, so they serve both grades. Arcs that pass an SRAM, and the minimum
                      period of clk_core that the views give, rest on the typical-only SRAM model (est.). The
-                     minimum period at SS is 804.6 ps in the views of run r29.
+                     minimum period at SS is 807.6 ps in the views of run r33.
 acu_shift_ss.lib,    Scan shift with both clocks at 10 ns and scan_en left free, so that they carry the checks of
 acu_shift_ff.lib     scan_en, scan_in and scan_out against both clocks. The chip's scan timing needs these, since the
                      functional views have no arc on scan_en.
@@ -425,7 +428,7 @@ Known limits
 * The SRAM has only a typical timing view, so every figure that passes an SRAM is an estimate, and the kit gives it
   no layout, so the GDS holds an empty cell in its place. The chip's DRC and LVS of the SRAM area need the real
   macro.
-* The Liberty area is the cells' area (9,915.3 um\ :sup:`2` in the views of run r29), not the die's
+* The Liberty area is the cells' area (9,943.8 um\ :sup:`2` in the views of run r33), not the die's
   (15,135 um\ :sup:`2`). Take the size from the abstract.
 * The testbench checks the lengths of AHB-Lite transfers that send a command only with clk_core at 943 ps. At 833 ps
   their upper lengths are derived, not measured (see *ACU Interface*, section AHB-Lite).

@@ -438,18 +438,18 @@ Larger clusters (40 within 35 um) raised the skew to 45 ps and the hold buffers 
 RVT leaves needed more buffers (runs p1 to p16).
 
 =================================== ========================== ==========================
-Figure (runs r21 and r29)           SS                         FF
+Figure (run r33)                    SS                         FF
 =================================== ========================== ==========================
-clk_core registers' insertion       211.7 to 242.6 ps          117.1 to 140.4 ps
-mean, skew                          227.0 ps, 30.9 ps          129.1 ps, 23.2 ps
-SRAM clock pins                     142.7 to 157.0 ps          95.8 to 110.2 ps
-worst port register from the mean   +12.6 ps (bar 41.7 ps)     +9.4 ps
-hclk registers' insertion           139.8 to 144.4 ps          79.2 to 86.5 ps
+clk_core registers' insertion       208.4 to 236.2 ps          114.3 to 134.4 ps
+mean, skew                          222.0 ps, 27.8 ps          123.5 ps, 20.1 ps
+SRAM clock pins                     145.5 to 161.8 ps          89.6 to 106.0 ps
+worst port register from the mean   +10.2 ps (bar 41.7 ps)     +7.4 ps
+hclk registers' insertion           141.9 to 143.8 ps          80.4 to 87.4 ps
 =================================== ========================== ==========================
 
-The trees of both clocks and the SRAMs' clock have 755 cells (611 BUFx6f, 143 BUFx12f and the SRAM trunk's BUFx16f),
-against 1,025 in release 1.2. The slowest clock edge at a register is 48.6 ps, at SS. The hold repair pads with the kit's RVT delay
-cells (HB1xp67 to HB4xp67), which are barred from every other repair.
+In run r33 the trees of both clocks and the SRAMs' clock have 814 cells (661 BUFx6f, 152 BUFx12f and the SRAM trunk's
+BUFx16f), against 1,025 in release 1.2. The slowest clock edge at a register is 39.4 ps, at SS. The hold repair pads
+with the kit's RVT delay cells (HB1xp67 to HB4xp67), which are barred from every other repair.
 
 Floorplan
 =========
@@ -745,9 +745,11 @@ what-if, not a sign-off figure), the read path into B2 misses by 16 to 34 ps at 
 1.1) and passes at 943 ps, while the paths into the SRAM keep 136 ps or more. The lead did not all reach the read
 path: where it no longer bound, the repair left it slower. The layout therefore takes the SRAM's setup checks 1.5
 times late throughout, and from release 1.3 every repair from the clock tree on takes its delays 1.5 times late as
-well (runs p13 to p15), so that the repair keeps the read whole. In runs r21 and r29 the read into B2 passes the what-if in
-every bank, by 14.0 to 26.2 ps at 833 ps, with the SRAMs clocked at 155 to 172 ps and B2's registers at 252 to 262
-ps at SS (late arrivals). The 1.2 GHz grade rests on the SRAM's SS behaviour more than the 1.06 GHz grade does.
+well (runs p13 to p15), so that the repair keeps the read whole. In run r33 the read into B2 takes -0.7 to +31.0 ps
+in the what-if at 833 ps and misses in bank 3 alone, with the SRAMs clocked at 157 to 175 ps and B2's registers at
+246 to 254 ps at SS (late arrivals). The routed repair, whose own timing takes the SRAM 1.5 times late as the
+what-if does, worked on g_bank[3].u_bank.b2_new[30] as its worst end and ended at -3.47 ps, so on this placement it
+did not keep that read whole. The 1.2 GHz grade rests on the SRAM's SS behaviour more than the 1.06 GHz grade does.
 
 Other budgets
 -------------
@@ -786,7 +788,7 @@ unless its sums equal the run's reported totals within 0.5%. Registers, clock ga
 their names. Every other cell takes the unit of the nearest registers that its output reaches through logic, or
 failing that of those that feed it, and a clock buffer takes the unit of its sinks where they all belong to one.
 
-The figures below are from run r29, the closing sign-off of release 1.3. The SRAM's figures rest on its
+The figures below are from run r33, the closing sign-off of release 1.3. The SRAM's figures rest on its
 typical-only Liberty view and are estimates. Sign-off adds the specification's 2.5 mW per SRAM at 943 ps (2.83 mW
 at 833 ps) to the power that the view gives it.
 
@@ -807,22 +809,22 @@ Budget by unit
 =================================== ====== ========= ========= ======================
 Unit                                Cells  At 943 ps At 833 ps Release 1.2, 943 ps
 =================================== ====== ========= ========= ======================
-acu_request                         1,685  1.11 mW   1.24 mW   1.56 mW
-acu_sorter                          4,504  3.73      4.16      4.17
-acu_scan                            9,444  5.01      5.58      5.71
-acu_dispatch                        1,185  1.11      1.23      1.29
-acu_bank, logic of one bank         2,614  1.88 to   2.08 to   2.08 to 2.30
-                                    to     2.05      2.27
-                                    2,990
-acu_return                          13,192 8.42      9.37      9.50
-acu_command                         1,533  0.39      0.44      0.45
-acu_ahb                             847    0.15      0.15      0.17
-reset synchronizers                 21     0.01      0.01      0.01
+acu_request                         1,300  1.07 mW   1.20 mW   1.56 mW
+acu_sorter                          4,685  3.80      4.23      4.17
+acu_scan                            9,437  5.03      5.60      5.71
+acu_dispatch                        1,457  1.17      1.30      1.29
+acu_bank, logic of one bank         2,644  1.92 to   2.13 to   2.08 to 2.30
+                                    to     2.06      2.29
+                                    2,863
+acu_return                          12,892 8.23      9.16      9.50
+acu_command                         1,602  0.39      0.44      0.45
+acu_ahb                             847    0.15      0.14      0.17
+reset synchronizers                 22     0.01      0.01      0.01
 clock tree shared by units          41     0.46      0.52      0.56
-spare cells and their clock leaves  773    0.20      0.22      0.00
-logic                               55,405 36.19     40.29     41.19
-SRAMs, eight (est.)                 8      67.21     75.94     67.21
-total                                      103.40    116.23    108.40
+spare cells and their clock leaves  768    0.15      0.17      0.00
+logic                               55,248 36.18     40.27     41.19
+SRAMs, eight (est.)                 8      67.26     75.99     67.21
+total                                      103.44    116.26    108.40
 =================================== ====== ========= ========= ======================
 
 Budget by cell class
@@ -831,21 +833,21 @@ Budget by cell class
 =================================== ====== ========= ========= ======================
 Class                               Cells  At 943 ps At 833 ps Release 1.2, 943 ps
 =================================== ====== ========= ========= ======================
-scan flops (SDFHx1 to SDFHx3)       9,022  15.42 mW  17.18 mW  15.54 mW
-clock gates (ICGx1)                 58     0.12      0.14      0.12
-clock buffers                       755    6.22      6.93      9.79
-hold buffers                        5,066  0.84      0.93      1.54
-repair buffers                      6,712  4.20      4.67      4.22
-logic rebuilt by the repairs        2,845  0.98      1.09      0.64
-port buffers                        757    0.38      0.42      0.36
-slew buffers                        17     0.03      0.03      0.04
-synthesized logic                   29,417 7.93      8.83      8.94
+scan flops (SDFHx1 to SDFHx3)       9,022  15.55 mW  17.32 mW  15.54 mW
+clock gates (ICGx1)                 58     0.12      0.13      0.12
+clock buffers                       814    6.36      7.09      9.79
+hold buffers                        5,130  0.81      0.90      1.54
+repair buffers                      6,094  3.82      4.25      4.22
+logic rebuilt by the repairs        3,370  1.22      1.35      0.64
+port buffers                        757    0.38      0.43      0.36
+slew buffers                        7      0.01      0.01      0.04
+synthesized logic                   29,240 7.83      8.71      8.94
 spare cells                         756    0.07      0.08      0.00
-clock network (buffers and gates)          6.34      7.07      9.90
+clock network (buffers and gates)          6.48      7.22      9.90
 =================================== ====== ========= ========= ======================
 
-The flops draw most of their power inside, at each clock edge (12.8 of 15.4 mW at 943 ps), and the workload clocks
-nearly all of them in most cycles. The clock buffers count the 17 leaves that clock spare flops alone.
+The flops draw most of their power inside, at each clock edge (12.8 of 15.6 mW at 943 ps), and the workload clocks
+nearly all of them in most cycles. The clock buffers count the 12 leaves that clock spare flops alone.
 
 Leakage
 -------
@@ -860,22 +862,26 @@ chip's, and a metal-only ECO that taps a port's path needs the room (runs vt1 to
 
 ``make leakage`` sums the logic's leakage by threshold voltage from the final netlist and the kit's Liberty at each
 corner, with the default activity from the ports. The SRAMs, which have only a typical view, are left out (1.03 mW
-at TT, est.), and 16 inverters on SRAM read data read no leakage because the SRAM's view gives their inputs no
+at TT, est.), and 36 cells on SRAM read data (run r33) read no leakage because the SRAM's view gives their inputs no
 state.
 
 ======================================== ================ ================ ================
-Figure                                   Release 1.2, r17 Before, r21      Release 1.3, r29
+Figure                                   Release 1.2, r17 Before, r21      Release 1.3, r33
 ======================================== ================ ================ ================
-SLVT cells (share of 55,405; r17 55,899) 10,237 (18.3%)   9,223 (16.6%)    3,897 (7.0%)
-logic leakage at SS, make leakage        not measured     0.708 mW         0.467 mW
-of it in SLVT cells                      not measured     0.561 mW         0.275 mW
-logic leakage at TT, make leakage        not measured     0.105 mW         0.063 mW
-logic leakage at TT, power table, 943 ps 0.127 mW         0.108 mW         0.066 mW
+SLVT cells (share of placed cells)       10,237 (18.3%)   9,223 (16.6%)    4,229 (7.7%)
+logic leakage at SS, make leakage        not measured     0.708 mW         0.497 mW
+of it in SLVT cells                      not measured     0.561 mW         0.305 mW
+logic leakage at TT, make leakage        not measured     0.105 mW         0.067 mW
+logic leakage at TT, power table, 943 ps 0.127 mW         0.108 mW         0.071 mW
 ======================================== ================ ================ ================
 
-The step costs acu_fast 3.5 ps of its worst setup slack at SS, from 32.1 to 28.6 ps on the inclusive scan's second
-stage into its third (runs r21 and r29), leaves hold at FF as it was, and keeps every port's margin in the hand-off read-back. Leakage at SS is 7 to 7.5
-times that at TT, so the slow, hot corner that a GPU budgets for gains most from it.
+The column before the step was measured on r21's final database, which is r29's layout before the step, because
+neither ``make leakage`` nor sign-off ran on r33's layout before its step. By the step's own count r33's layout had
+9,426 SLVT cells (17.1%) before it. On r21's layout the step cost acu_fast 3.5 ps of its worst setup slack at SS,
+from 32.1 to 28.6 ps on the inclusive scan's second stage into its third (runs r21 and r29), left hold at FF as it
+was, and kept every port's margin in the hand-off read-back. On r33's layout it moved the repair's own worst setup
+slack (the SRAM's delays 1.5 times late) from -3.47 to -3.67 ps and left the repair's worst hold at 12.28 ps.
+Leakage at SS is 7 to 7.5 times that at TT, so the slow, hot corner that a GPU budgets for gains most from it.
 
 What the workload cannot show
 -----------------------------
