@@ -66,3 +66,5 @@ r30-release-acu,b4920e9 (r29 build),release sign-off,138.6,0,10.9,486,0,7714,sig
 e10-trial-eco,b4920e9 on r29's layout,ECO sign-off,28.6 (833),0,10.9,,0,7714,gates-only trial: stage proof EQUIVALENT; acu_eco SIGNOFF PARTIAL 24 passed none failed record 14 of 14; acu_eco_943 8 passed; read-back passed (req_ready 28.66 ps)
 e11-trial-eco-register,b4920e9 on r29's layout,ECO sign-off,27.6 (833),0,10.9,,0,7714,register trial on spare_26_flop: stage proof EQUIVALENT; acu_eco_register SIGNOFF PARTIAL 24 passed none failed with clock_tree frozen; record 14 of 14; read-back passed (req_ready 13.77 ps)
 r31-release-acu-fast,b4920e9 (r29 build),release sign-off,28.6,0,10.9,486,0,7714,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record 18 of 18
+r32-layout,f6f2757 with both reset mends,layout,31.9 (acu_fast),0,11.6,289,,7742,layout of the mended RTL from synthesis; signoff --only slack at 833 ps; flow timing -3.47 ps on bank 3's SRAM read into B2
+r33-closing,f0a82db,sign-off,141.9 (acu) 31.9 (acu_fast),0,11.6,289,0,7742,make signoff --record from a clean checkout: both grades SIGNOFF PASS and every project check passed; exit 0; logic 36.18/40.27 mW clock 6.48/7.22 mW; SLVT 7.7%; SRAM what-if bank 3 -0.7 ps (listed)
