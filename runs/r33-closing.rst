@@ -141,3 +141,29 @@ patch and ``make eco-register``, each with its views and read-back)::
     paired 1 spare flops with their registers: spare_26_flop=u_command.credit_stall_flag$_DFF_P_
     PASS func_ss margin_req_ready: output delay 470 ps at 833 ps ... margin 46.59 ps
     handoff read-back passed
+
+The gates-only trial's own sign-off, ``signoff run signoff/acu_eco.toml`` at four threads (14:44 to 16:43 UTC),
+ran the whole configuration, function group included, where the trials' runs before it had left that group and
+the goals out with ``--only``. Every check passed, the trial function's bench, coverage, mutants and 24 gate-level
+items included, but the record, whose rows for the trial hold no bench figures::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail listed: 3 figures are not in runs/signoff.csv (--record writes them): bench_row_updates_per_kcycle, ...
+    figures: ... synth_cells=40305 ... cell_area_um2=7742.3 wire_length_um=4.8659e+05 power_mw=116.26 period_ns=0.833 setup_slack_ns=0.030576 hold_slack_ns=0.011589 ...
+    SIGNOFF FAIL acu_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its 14 layout figures lie within 2% of the trial's record. The register trial's sign-off and the gates-only
+trial's timing at 943 ps, started the same way, were stopped and started again with ``--only`` as before.
+
+r34 and r35
+-----------
+
+``signoff run --release`` on r33's build from a checkout of 1490c14 (f0a82db and the renewed record): acu (r34,
+14:44 to 15:43 UTC) and acu_fast (r35, 15:43 to 16:47)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS acu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS acu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both reports give release true and no check unrun.

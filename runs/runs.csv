@@ -68,3 +68,6 @@ e11-trial-eco-register,b4920e9 on r29's layout,ECO sign-off,27.6 (833),0,10.9,,0
 r31-release-acu-fast,b4920e9 (r29 build),release sign-off,28.6,0,10.9,486,0,7714,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record 18 of 18
 r32-layout,f6f2757 with both reset mends,layout,31.9 (acu_fast),0,11.6,289,,7742,layout of the mended RTL from synthesis; signoff --only slack at 833 ps; flow timing -3.47 ps on bank 3's SRAM read into B2
 r33-closing,f0a82db,sign-off,141.9 (acu) 31.9 (acu_fast),0,11.6,289,0,7742,make signoff --record from a clean checkout: both grades SIGNOFF PASS and every project check passed; exit 0; logic 36.18/40.27 mW clock 6.48/7.22 mW; SLVT 7.7%; SRAM what-if bank 3 -0.7 ps (listed)
+r34-release-acu,f0a82db (r33 build; record 1490c14),release sign-off,141.9,0,11.6,289,0,7742,signoff run --release for acu: SIGNOFF PASS with release true and no check unrun; record 18 of 18
+r35-release-acu-fast,f0a82db (r33 build; record 1490c14),release sign-off,31.9,0,11.6,289,0,7742,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record 18 of 18
+e12-trial-eco,f0a82db on r33's layout,ECO sign-off,30.6 (833),0,11.6,,0,7742,gates-only trial: stage proof EQUIVALENT; read-back passed (req_ready 83.14 ps); acu_eco run whole by mistake: 29 passed incl. function group; record failed on 3 bench figures absent from the trial's record
