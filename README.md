@@ -56,9 +56,10 @@ can add a register, and a last layout step that moves SLVT cells with setup slac
 mends two reset faults (review rows R55 and R56): a beat could be accepted under the reset OPMAP one clk_core
 cycle after hresetn's core copy had reset the mode registers, and a transfer's command could start ahead of the
 reload in the hclk cycle in which the fabric sees CORE_IN_RESET fall. Both mends changed the netlist, so the
-layout was built again from synthesis; no ECO was needed.
+layout was built again from synthesis; no ECO was needed. Commits after f0a82db change the record (1490c14),
+documents, pictures and run records only.
 
-- Run r33, `make signoff --record` (SIGNOFF_FLAGS=--record) from a clean checkout of f0a82db with build/ empty
+- Run r33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of f0a82db with build/ empty
   (2026-12-26 12:26 to 14:43 UTC), printed **SIGNOFF PASS** for acu and acu_fast (28 checks each; the record
   was renewed from it, runs/signoff.csv in 1490c14), and every project check passed: the floorplan check, the
   hand-off read-back at both periods, the clock report, both grades' worst paths, the four-state reset check,
