@@ -153,7 +153,18 @@ items included, but the record, whose rows for the trial hold no bench figures::
     SIGNOFF FAIL acu_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 Its 14 layout figures lie within 2% of the trial's record. The register trial's sign-off and the gates-only
-trial's timing at 943 ps, started the same way, were stopped and started again with ``--only`` as before.
+trial's timing at 943 ps, started the same way, were stopped and started again with ``--only`` as before::
+
+    e12: signoff run signoff/acu_eco_943.toml --only timing
+         figures: period_ns=0.943 setup_slack_ns=0.14058 hold_slack_ns=0.011589 ...
+         SIGNOFF PARTIAL acu_eco_943 (not signed off): 8 passed; not run: lock, design, bench, ...
+    e13: signoff run signoff/acu_eco_register.toml --only (every check but the function group and the goals)
+         PASS  frozen       11 of 11 items passed, 201 s
+         PASS  record       14 of 14 items passed, 0 s
+         figures: synth_cells=40552 ... cell_area_um2=7742.3 wire_length_um=4.8717e+05 power_mw=116.26 period_ns=0.833 setup_slack_ns=0.018089 hold_slack_ns=0.011589 ...
+         SIGNOFF PARTIAL acu_eco_register (not signed off): 24 passed; not applicable: antenna, rebuilt, levels, faults; not run: design, bench, coverage, mutants, gatesim, goals
+
+The register trial keeps 18.1 ps of setup at 833 ps on r33's layout (27.6 ps on r29's, e11).
 
 r34 and r35
 -----------

@@ -71,3 +71,4 @@ r33-closing,f0a82db,sign-off,141.9 (acu) 31.9 (acu_fast),0,11.6,289,0,7742,make 
 r34-release-acu,f0a82db (r33 build; record 1490c14),release sign-off,141.9,0,11.6,289,0,7742,signoff run --release for acu: SIGNOFF PASS with release true and no check unrun; record 18 of 18
 r35-release-acu-fast,f0a82db (r33 build; record 1490c14),release sign-off,31.9,0,11.6,289,0,7742,signoff run --release for acu_fast: SIGNOFF PASS with release true and no check unrun; record 18 of 18
 e12-trial-eco,f0a82db on r33's layout,ECO sign-off,30.6 (833),0,11.6,,0,7742,gates-only trial: stage proof EQUIVALENT; read-back passed (req_ready 83.14 ps); acu_eco run whole by mistake: 29 passed incl. function group; record failed on 3 bench figures absent from the trial's record
+e13-trial-eco-register,f0a82db on r33's layout,ECO sign-off,18.1 (833),0,11.6,,0,7742,register trial on spare_26_flop: stage proof EQUIVALENT; acu_eco_register SIGNOFF PARTIAL 24 passed none failed with clock_tree frozen; record 14 of 14; read-back passed (req_ready 46.59 ps); acu_eco_943 for e12 8 passed (+140.6 ps)

@@ -76,8 +76,9 @@ documents, pictures and run records only.
   which holds no bench figures for the trial, so it reads SIGNOFF FAIL on that one listed item (setup +30.6 ps,
   hold +11.6 ps at 833 ps).
   The register trial's own sign-off (acu_eco_register, with `--only` every check but the function group and the
-  goals, as before) and the gates-only trial's timing at 943 ps (acu_eco_943, `--only timing`) were started
-  again on e12's and e13's databases and had not ended when this was written.
+  goals, as before) passed 24 checks with nothing failed, the clock tree kept in [frozen] (11 of 11) and the
+  record compared 14 of 14, setup +18.1 ps at 833 ps (SIGNOFF PARTIAL). The gates-only trial's timing at 943 ps
+  (acu_eco_943, `--only timing`) passed 8 checks, setup +140.6 ps.
 - The function group ran on the mended RTL in r33 (12 bench runs at each period, coverage, mutants, 24
   gate-level items), and the testbench at 4 to 7 banks in CI's run of f0a82db. Before the mends, test=resets
   fails with reset=core, reset=fabric and reset=both (runs/r33-closing.rst).
