@@ -13,7 +13,7 @@ export CORE_PERIOD ?= 833
 # The layout alone takes the SRAM's timing late (flow/config.mk); every other timing here is sign-off's own.
 unexport SRAM_CHECK_DERATE
 
-.PHONY: ci bench bench-banks checks signoff-function signoff-function-fast signoff-early signoff power-table power-table-cases leakage leakage-cases worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
+.PHONY: ci bench bench-banks hresetn-count hresetn-count-cases checks signoff-function signoff-function-fast signoff-early signoff power-table power-table-cases leakage leakage-cases worst-paths sram-whatif sram-whatif-cases timing-classes-signoff handoff-check handoff-cases \
   floorplan-image bands-image spares-image drc-windows drc-windows-cases
 
 # the test command of the README
@@ -27,7 +27,7 @@ bench-banks:
 	tb/run.sh banks
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 10
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function -j 10
 
 # the testbench at the 1.2 GHz grade's period; coverage and mutants run at the 1.06 GHz grade's above
 signoff-function-fast:
@@ -98,6 +98,7 @@ signoff:
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) worst-paths GRADE=acu_fast || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) hresetn-count || status=1; \
 	$(MAKE) power-table || status=1; \
 	$(MAKE) power-table GRADE=acu_fast || status=1; \
 	$(MAKE) leakage || status=1; \
@@ -287,6 +288,15 @@ xcheck:
 
 xcheck-cases:
 	! tools/xcheck.sh tests/cases/xcheck_enable_no_reset.patch
+
+# event counters across hresetn in traffic, and the fault that keeps COUNT_ENABLE through it
+hresetn-count:
+	tools/hresetn_count.sh
+
+hresetn-count-cases:
+	tools/hresetn_count.sh tests/cases/count_enable_kept_on_hresetn.patch > build/hresetn_count_case.log 2>&1; \
+	  status=$$?; cat build/hresetn_count_case.log; \
+	  [ $$status -ne 0 ] && grep -q "ERROR.*ROW_UPDATES rose by" build/hresetn_count_case.log
 
 # scan shift through every chain of a layout netlist, and its bad inputs
 SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v

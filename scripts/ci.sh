@@ -28,6 +28,8 @@ step function make -j 2 signoff-function signoff-function-fast
 step bench-banks make bench-banks
 step xcheck make xcheck
 step xcheck-cases make xcheck-cases
+step hresetn-count make hresetn-count
+step hresetn-count-cases make hresetn-count-cases
 
 # synthesis, placement and the placed design's checks
 step synth make synth

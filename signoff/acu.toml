@@ -70,3 +70,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# own tests
+[[fault]]
+name = "count_enable_kept_on_hresetn"
+patch = "tests/cases/count_enable_kept_on_hresetn.patch"
+command = "make hresetn-count"
+says = "ROW_UPDATES rose by"
