@@ -150,7 +150,8 @@ CTRL.ENABLE cleared during traffic          Beats on the earlier side complete a
 CTRL.COUNT_ENABLE changed by a CTRL write   Every event of a beat on the earlier side is counted under the old
 during traffic                              setting, and every event of a later beat under the new one.
 counter read during traffic                 The value at one clk_core edge between the address phase and the response.
-                                            A counter shows an event two clk_core edges after it, ROW_UPDATES three.
+                                            A counter shows an event two clk_core edges after it, and a row update
+                                            three edges after its issue.
                                             Which events of the traffic fall before that edge is free.
 COUNTER_CLEAR during traffic                Every counter becomes zero at one clk_core edge between the address phase
                                             and the response. Events in the two cycles before that edge may or may
@@ -262,7 +263,9 @@ Window accesses work whether ENABLE is set or not, and are not counted as row up
 
 The event counters live in the core. They wrap at 2\ :sup:`32`, count only while COUNT_ENABLE is set, clear with
 COUNTER_CLEAR and with a core reset, and keep their values through hresetn. Each event is counted under the
-COUNT_ENABLE of its own cycle and shows in its counter two clk_core edges later, three for ROW_UPDATES.
+COUNT_ENABLE of its own cycle and shows in its counter two clk_core edges later. The cycle of a row update is the one
+after its issue, in which the operation stands in the bank's issue register, so ROW_UPDATES shows it three edges
+after the issue. Without bank contention a beat issues in the cycle after the seventh edge after its acceptance.
 
 ============================ =============================================================================================
 Counter                      Increment
@@ -302,7 +305,9 @@ hresetn alone              CTRL, OPMAP and WINDOW_ADDR take their reset values a
                            abandoned. hreadyout is high and no transfer is accepted while hresetn is low. The core
                            closes admission at once and clears its COUNT_ENABLE, so events of beats in flight after
                            that edge are not counted, and beats already accepted complete and return normally.
-                           Counters, CREDIT_OVERFLOW and SRAM contents keep their values.
+                           Without bank contention the beats accepted at the nine edges up to and including that
+                           one count in BEATS and LANES but add nothing to ROW_UPDATES. Counters, CREDIT_OVERFLOW
+                           and SRAM contents keep their values.
 both together              The union of the two. Their order of assertion and release is free.
 ========================== ========================================================================================
 
