@@ -93,7 +93,8 @@ module acu_hresetn_count_tb;
     $display("ERROR at %0t: %s", $realtime, message);
   endtask
 
-  // receiver with one credit for each slot, returned as each beat arrives
+  // Outputs are sampled at the falling edge, where they are stable, and the transfer is taken at the next
+  // rising edge. Sampling at the rising edge itself races with the design's own registers in some simulators.
   int credits_owed = 0;
   longint accepted = 0;
   longint returned = 0;
@@ -101,10 +102,11 @@ module acu_hresetn_count_tb;
   longint first_accept_cycle = -1;
   longint core_cycle = 0;
   logic gap = 1'b0;
+  logic taken = 1'b0;
 
-  always @(posedge clk_core) begin
-    core_cycle++;
-    if (req_valid && req_ready === 1'b1) begin
+  always @(negedge clk_core) begin
+    taken = req_valid && req_ready === 1'b1;
+    if (taken) begin
       if (last_accept_cycle >= 0 && last_accept_cycle != core_cycle - 1) gap = 1'b1;
       if (first_accept_cycle < 0) first_accept_cycle = core_cycle;
       last_accept_cycle = core_cycle;
@@ -114,9 +116,8 @@ module acu_hresetn_count_tb;
       returned++;
       credits_owed++;
     end
-  end
 
-  always @(negedge clk_core) begin
+    // receiver with one credit for each slot, returned as each beat arrives
     ret_credit = rst_core_n && credits_owed > 0;
     if (ret_credit) credits_owed--;
   end
@@ -125,7 +126,8 @@ module acu_hresetn_count_tb;
   int beat_number = 0;
 
   always @(posedge clk_core) begin
-    if (req_valid && req_ready === 1'b1) begin
+    core_cycle++;
+    if (taken) begin
       beat_number++;
       req_tag <= 6'(beat_number);
       for (int lane = 0; lane < 8; lane++) begin
@@ -145,7 +147,8 @@ module acu_hresetn_count_tb;
     haddr = addr;
     htrans = 2'b10;
     hwrite = write;
-    do @(posedge hclk); while (hreadyout !== 1'b1);
+    do @(negedge hclk); while (hreadyout !== 1'b1);
+    @(posedge hclk);
     #0.2;
     hsel = 1'b0;
     htrans = 2'b00;
