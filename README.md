@@ -57,7 +57,7 @@ mends two reset faults (review rows R55 and R56): a beat could be accepted under
 cycle after hresetn's core copy had reset the mode registers, and a transfer's command could start ahead of the
 reload in the hclk cycle in which the fabric sees CORE_IN_RESET fall. Both mends changed the netlist, so the
 layout was built again from synthesis; no ECO was needed. Commits after f0a82db change the record (1490c14),
-documents, pictures and run records only.
+documents, pictures, run records and tests only; the RTL and the layout are release 1.3's.
 
 - Run r33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of f0a82db with build/ empty
   (2026-12-26 12:26 to 14:43 UTC), printed **SIGNOFF PASS** for acu and acu_fast (28 checks each; the record
@@ -82,6 +82,16 @@ documents, pictures and run records only.
 - The function group ran on the mended RTL in r33 (12 bench runs at each period, coverage, mutants, 24
   gate-level items), and the testbench at 4 to 7 banks in CI's run of f0a82db. Before the mends, test=resets
   fails with reset=core, reset=fabric and reset=both (runs/r33-closing.rst).
+
+Since release 1.3 a directed testbench checks the event counters across hresetn (`tb/acu_hresetn_count_tb.sv`,
+`make hresetn-count`, in CI and in `make signoff`). The locked testbench treats three of the counters as unknown
+at hresetn, so with hresetn leaving the core's COUNT_ENABLE set every earlier test passed. On the unchanged RTL
+the new test passes at 943 and 833 ps: in each of its four hresetn pulses BEATS and LANES count all of the 44 to
+46 beats accepted and ROW_UPDATES rises by nine less, as *ACU Interface*, section Registers, now states. With
+that fault planted (`tests/cases/count_enable_kept_on_hresetn.patch`) ROW_UPDATES counts every beat and the test
+fails, both in `make hresetn-count-cases` and in the sign-off's faults check, which lists the patch
+(`signoff/acu.toml`; 1 of 1 caught). These figures come from `make hresetn-count` and `make hresetn-count-cases`
+on commit 73e7aaa.
 
 Earlier builds of release 1.3 are recorded too: r21 (8924c43) built its layout before the leakage step, and r29
 (b4920e9) with it but before the reset mends, both passing both grades; r29's own `make signoff` missed one stale
@@ -221,10 +231,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/acu.toml --only lock,design,bench,coverage,mutants` (the testbench's
-runs, line and branch coverage, and the mutants) and beside it the testbench at 833 ps
+It runs `signoff run signoff/acu.toml --only lock,design,bench,coverage,mutants,faults` (the testbench's
+runs, line and branch coverage, the mutants, and the project's own fault) and beside it the testbench at 833 ps
 (`signoff/acu_fast.toml --only lock,design,bench`), the testbench at 4 to 7 banks, the four-state reset
-check and its bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
+check and its bad input, the event counters across hresetn and their bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs, and the placed
 check's own bad input, and the power table's bad inputs. A clean clone of f0a82db ran it in 30.6 minutes with an
@@ -240,7 +250,8 @@ project's own checks), `make worst-paths GRADE=acu_fast` and `make timing-classe
 and `make eco-metal-views` (the metal-only ECO stage and its views), `make eco-register` (the register-adding
 trial), `make power-table GRADE=acu_fast` (a grade's power by unit and cell class), `make leakage` and `make
 leakage-cases` (the logic's leakage by threshold voltage at SS and TT, and its bad input), `make vt-recover` and
-`make vt-recover-cases` (the leakage step on the repaired database, and its six bad inputs), `make spares-image`. `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
+`make vt-recover-cases` (the leakage step on the repaired database, and its six bad inputs), `make hresetn-count`
+and `make hresetn-count-cases` (the event counters across hresetn, and their bad input), `make spares-image`. `tb/formal/prove.sh` runs the proof for the SRAM write-clock mutant (about 8 minutes).
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
 It also needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, Verilator and
