@@ -237,9 +237,9 @@ runs, line and branch coverage, the mutants, and the project's own fault) and be
 check and its bad input, the event counters across hresetn and their bad input, synthesis, the flow through placement with its checks (spare cells included), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF for both grades, the floorplan and scan check with
 its bad inputs, and the scan shift through the placed netlist with its bad inputs, and the placed
-check's own bad input, and the power table's bad inputs. A clean clone of f0a82db ran it in 30.6 minutes with an
-empty HOME, all 14 steps passing, beside the sign-off run r33 (a clean clone of b4920e9 took 22.0 minutes beside
-r29). Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
+check's own bad input, and the power table's bad inputs. A clean clone of 038bdef ran it in 28.3 minutes with an
+empty HOME and nothing else running, all 16 steps passing (04:30:31 to 04:58:51 UTC; the function step took
+19.0 minutes of it). A clean clone of f0a82db, with 14 steps, took 30.6 minutes beside the sign-off run r33. Other targets: `make bench` (all testbench runs), `make model` and `make model-faults` (the protocol models,
 outside CI; they need the Debian package rumur), `make layout` (the whole layout),
 `make handoff RUN=NAME` (the hand-off views of the final database with their manifest, read back as the chip's team will; see `doc/integration.rst`) and
 `make signoff` (everything from a clean checkout to GDS, then the sign-off command for both grades and the
